@@ -53,10 +53,11 @@ report_clock_skew -setup
 report_corners "global route"
 
 # Repair slew and capacitance, then setup and hold at both corners
-# The routed wires came out longer than the global route's, so that 63 pins at SS exceeded the
-# 320 ps transition and four paths lost 10 ps of setup (runs/route_second.rst). The margins
-# leave room for that, and the routed ECO stage repairs what is still left.
-repair_design -slew_margin 20 -cap_margin 10
+# Routed wires come out longer than the global route's. With margins of 20% for slew and 10% for
+# capacitance, four pins at SS still reached 352 ps of the 320 ps limit after detailed routing
+# (runs/, third route), 37% above what this repair allowed, and the routed ECO stage cannot add a
+# buffer. Margins of 30% and 20% leave room for that.
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -75,6 +76,15 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 25
 set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+check_placement -verbose
+
+# Repair the hold buffers' nets on the routed estimate
+# Hold repair works on the placement estimate, so its buffers' nets get the same margins here.
+estimate_parasitics -global_routing
+repair_design -slew_margin 30 -cap_margin 20
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 check_placement -verbose

@@ -12,7 +12,6 @@ module isernia_erasure (
   output logic [63:0]  erasure_values
 );
 
-  logic [383:0] table_row [10];
   logic [383:0] constants;
   logic [63:0]  gamma_matrix [1:4];
   logic [7:0]   value_constant [4][4];
@@ -90,10 +89,36 @@ module isernia_erasure (
     return row;
   endfunction
 
-  for (genvar device = 0; device < 10; device++) begin : erasure_table
-    localparam logic [383:0] ROW = erasure_row(device);
-    assign table_row[device] = ROW;
-  end
+  // Evaluate the rows of all ten devices once, row d in bits 384d+383:384d
+  function automatic logic [3839:0] erasure_table();
+    logic [3839:0] rows;
+    for (int device = 0; device < 10; device++) begin
+      rows[384*device +: 384] = erasure_row(device);
+    end
+    return rows;
+  endfunction
+
+  localparam logic [3839:0] TABLE = erasure_table();
+
+  // The column of one bit over the devices, zero above device 9
+  function automatic logic [15:0] bit_column(input int bit_index);
+    logic [15:0] column;
+    column = '0;
+    for (int device = 0; device < 10; device++) begin
+      column[device] = TABLE[384*device + bit_index];
+    end
+    return column;
+  endfunction
+
+  // The lowest bit with the same column
+  function automatic int first_equal(input int bit_index);
+    for (int other = 0; other < bit_index; other++) begin
+      if (bit_column(other) == bit_column(bit_index)) begin
+        return other;
+      end
+    end
+    return bit_index;
+  endfunction
 
   // Rank R2: constants of the marked device
   // A line without a mark gets all-zero constants, so its erasure values are zero.
@@ -104,11 +129,29 @@ module isernia_erasure (
     .gated_clock (constant_gated_clock)
   );
 
-  always_ff @(posedge constant_gated_clock) begin
-    if (mark_valid && (mark_device < 4'd10)) begin
-      constants <= table_row[mark_device];
-    end else begin
-      constants <= '0;
+  // Store one register for each distinct column
+  // A bit that is zero in every row is a constant, and bits with equal columns share the register
+  // of the lowest one, so the RTL holds the same registers as the netlist.
+  for (genvar bit_index = 0; bit_index < 384; bit_index++) begin : constant_bit
+    localparam logic [15:0] COLUMN = bit_column(bit_index);
+    localparam int          FIRST  = first_equal(bit_index);
+
+    if (COLUMN == '0) begin : zero
+      assign constants[bit_index] = 1'b0;
+    end else if (FIRST == bit_index) begin : stored
+      logic value;
+
+      always_ff @(posedge constant_gated_clock) begin
+        if (mark_valid && (mark_device < 4'd10)) begin
+          value <= COLUMN[mark_device];
+        end else begin
+          value <= 1'b0;
+        end
+      end
+
+      assign constants[bit_index] = value;
+    end else begin : shared
+      assign constants[bit_index] = constants[FIRST];
     end
   end
 

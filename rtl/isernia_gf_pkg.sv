@@ -40,12 +40,15 @@ package isernia_gf_pkg;
   endfunction
 
   // Invert an element, zero giving zero
-  // This is a chain of 254 multipliers in logic, so use it for constants only.
+  // a^254 = a^2 a^4 ... a^128, seven squares and seven products. Use it for constants only.
   function automatic logic [7:0] gf_inverse(input logic [7:0] a);
     logic [7:0] result;
+    logic [7:0] power;
     result = 8'h01;
-    for (int i = 0; i < FIELD_ORDER - 1; i++) begin
-      result = gf_multiply(result, a);
+    power  = a;
+    for (int i = 1; i < 8; i++) begin
+      power  = gf_multiply(power, power);
+      result = gf_multiply(result, power);
     end
     return result;
   endfunction

@@ -25,9 +25,10 @@ module isernia_output #(
   logic                    credit_available;
   logic [CREDIT_WIDTH:0]   credit_sum;
 
-  logic [5:0]   queue_tag [DEPTH];
-  logic [2:0]   queue_status [DEPTH];
-  logic         queue_blank [DEPTH];
+  // Packed, so that synthesis keeps each entry's registers by name instead of building a memory
+  logic [DEPTH-1:0][5:0] queue_tag;
+  logic [DEPTH-1:0][2:0] queue_status;
+  logic [DEPTH-1:0]      queue_blank;
   logic [511:0] queue_data [DEPTH];
   logic [1:0]   queue_head;
   logic [1:0]   queue_tail;

@@ -57,7 +57,7 @@ module isernia_scrub (
     CHECK
   } handshake_state_t;
 
-  slot_state_t slot_state [64];
+  slot_state_t [63:0] slot_state;  // packed, so that synthesis keeps its registers by name
 
   logic [63:0] slot_free;
   logic [63:0] slot_issue;
@@ -116,7 +116,8 @@ module isernia_scrub (
   // Address macros, written once per allocation
 
   handshake_state_t issue_state;
-  handshake_state_t drain_state;
+  // Keep the binary encoding, so that the netlist's state registers are the RTL's.
+  (* fsm_encoding = "none" *) handshake_state_t drain_state;
   logic             issue_read;
   logic             drain_read;
   logic             data_write;

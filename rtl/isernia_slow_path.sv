@@ -58,7 +58,7 @@ module isernia_slow_path #(
   logic         entry_mark_valid [DEPTH];
   logic [3:0]   entry_mark_device [DEPTH];
   logic [10:0]  entry_context [DEPTH];
-  logic         entry_failed [DEPTH];
+  logic [DEPTH-1:0] entry_failed;  // packed, so that synthesis keeps its registers by name
 
   logic [INDEX_WIDTH-1:0] head;
   logic [INDEX_WIDTH-1:0] done_index;
@@ -254,8 +254,12 @@ module isernia_slow_path #(
   // Return patrol results a cycle after done
   // The finished-entry select already drives every data bit, so the scrub macros and slot
   // states get a rank of their own instead of sharing the done cycle.
+  // The status is 2 (corrected) or 3 (failed), so only its low bit is stored.
   logic patrol_done;
   logic patrol_clock;
+  logic slow_return_failed;
+
+  assign slow_return_status = {2'b01, slow_return_failed};
 
   assign patrol_done = done && entry_tag[done_index][6];
 
@@ -276,7 +280,7 @@ module isernia_slow_path #(
 
   always_ff @(posedge patrol_clock) begin
     slow_return_slot   <= entry_tag[done_index][5:0];
-    slow_return_status <= failed ? 3'd3 : 3'd2;
+    slow_return_failed <= failed;
     slow_return_data   <= merged_data;
   end
 

@@ -236,26 +236,12 @@ module isernia_solver #(
     end
   end
 
-  // Copy the search flag per eight lanes
-  // Each lane has 17 enabled registers, and one flag for all lanes misses the
-  // cycle at 40 lanes.
-  localparam int CAPTURE_COPIES = (CHIEN_POSITIONS + 7) / 8;
-
-  logic [CAPTURE_COPIES-1:0]  capture_copies;
+  // The search flag captures every lane
+  // Copies of the flag would be equal registers, which synthesis merges, so the flag drives
+  // the lanes itself and the flow buffers its fan-out.
   logic [CHIEN_POSITIONS-1:0] capture;
 
-  (* keep *)
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      capture_copies <= '0;
-    end else begin
-      capture_copies <= {CAPTURE_COPIES{searching_next}};
-    end
-  end
-
-  for (genvar m = 0; m < CHIEN_POSITIONS; m++) begin : capture_lanes
-    assign capture[m] = capture_copies[m/8];
-  end
+  assign capture = {CHIEN_POSITIONS{searching}};
 
   // Chien search
   logic [CHIEN_POSITIONS-1:0]      roots;
