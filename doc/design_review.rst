@@ -5,7 +5,9 @@ The architecture plan was reviewed before any design work. Each finding below wa
 a failing case, and the plan, and so the specification, now carries its fix. Findings O1 to
 O5 concern ordinary operation, L1 to L5 limits, errors and mode changes, and B1 to B5 the
 budgets. A second reading of the plan found C1 to C3. The core reset change after the RTL freeze was
-reviewed from the requirements, the plan and the change alone, which found R1. Bench runs are named by their
+reviewed from the requirements, the plan and the change alone, which found R1, and the change that
+makes the RTL hold the registers that synthesis keeps was read the same way, which found R2. Bench
+runs are named by their
 ``+test=`` value, and runs/ records by their topic.
 
 .. list-table::
@@ -179,3 +181,18 @@ reviewed from the requirements, the plan and the change alone, which found R1. B
        copies at global route: runs/ reset distribution (every copy meets setup, the tag
        context's worst path by 38.8 ps). In the third route's whole sign-off run, slack
        passes in every mode and corner
+   * - R2
+     - serious
+     - The erasure table became one constant of unpacked type, evaluated by a function, so that
+       equal columns could share a register. Icarus, which runs the four-state test, does not
+       elaborate an unpacked or a packed array parameter, and an unused vector was left with
+       bits that only carry zero. The new form must also keep the old guard, which gives zero
+       constants when ``mark_device`` is 10 to 15 or unknown. The search flag now drives every
+       capture lane alone, which is untested at 40 Chien positions.
+     - The table is one flat 3,840-bit constant, each stored column is a register of its own
+       generate block under the old guard, and shared columns read the lowest equal bit. The
+       state, status, queue and slot arrays keep their function. The function of every change
+       was read cycle for cycle and found unchanged.
+     - four-state test on the RTL (passes after the fix, failed to elaborate before it), bench,
+       coverage and mutants on the new RTL, sign-off's rtl check (runs/, RTL correspondence).
+       40 Chien positions were not built.

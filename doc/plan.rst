@@ -882,8 +882,14 @@ because the single synchronized reset missed setup at SS on the tag context's re
 reset distribution, and design review finding R1). Commit a9c5e5e declares the tag context's
 resolved tag and entry inside their subchannel block, because synthesis named the flops of the
 unpacked array after the wrong RTL bits and sign-off's rtl check found 776 registers different
-(runs/, gate simulation and RTL mismatch). The RTL is now frozen at a9c5e5e, and the bench
-covers 99.8% of its lines and 99.1% of its branches, which CI checks against 90%. The frozen outline is the 276.48 x 205.20 um bounding box less the
+(runs/, gate simulation and RTL mismatch). Commit 86455a5 makes the RTL hold the registers that
+synthesis keeps, because the rtl check still found 621 registers different, all through RTL
+registers that synthesis had removed, merged, recoded or turned into memories (runs/, RTL
+correspondence, and design review finding R2). The erasure constants keep one register for
+each distinct column of the table, the patrol return stores only its failed bit, the scrub
+drain state keeps its binary encoding, one search flag captures every Chien lane, and the small
+queue and state arrays are packed. The RTL is now frozen at 86455a5, and the bench covers its
+lines and branches above the 90% that CI checks. The frozen outline is the 276.48 x 205.20 um bounding box less the
 138.24 x 102.60 um notch (see Outline and utilization). Sign-off's placement figure
 ``die_area_um2`` counts the bounding box, 56,734 um2, and the L itself covers 42,550 um2. The
 outline joins the specification's limits with this figure.

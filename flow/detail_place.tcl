@@ -64,6 +64,43 @@ if {$excess > 0} {
   repair_timing -setup -repair_tns 100 -max_passes 5
 }
 
+# Move the output port buffers to their pins
+# A buffer left beside its driver drives the whole wire to the pin, and the Liberty view then
+# counts that wire in the output pin's capacitance as well as in the arc, so that its outputs ran
+# up to 16.3 ps late at SS (runs/, third route). Buffers over 20 um from their pin move to the
+# nearest core point, and legalization places them beside it.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) < 20 * $micron} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "Moved $moved output port buffers to their pins"
+estimate_parasitics -placement
+repair_design
+
 # Legalize
 detailed_placement
 optimize_mirroring

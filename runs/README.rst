@@ -39,5 +39,6 @@ macros, and n/m marks a figure that was not measured. The grid-only IR run on th
 dropped 1.38% on VDD and 1.63% on VSS, against 2.4%. The second route's RTL is commit 6ddf0f9 and the third build's is a9c5e5e. The third build's
 detailed-route figures are the ECO stage's own timing on the extracted wires, before its repair.
 Its chains by clock leaf are compared in scan_reorder, its reset registers in
-reset_distribution, and the gate simulation and RTL comparison in simulation_mismatch. The
+reset_distribution, and the gate simulation and RTL comparison in simulation_mismatch, with the
+RTL change that settled the comparison in rtl_correspondence. The
 reference model's buffer sizing is recorded in model_buffer_sizing.
