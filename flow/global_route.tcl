@@ -89,6 +89,23 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 check_placement -verbose
 
+# Repair setup and hold again on the routed estimate
+# The hold repair above sees the clock wires of the placement estimate. On the global route's own
+# wires the fourth build's clock arrivals came out differently: its report read -7.0 ps of hold
+# at FF after that repair had reached +15 ps, on a scan shift path between neighbours whose leaves
+# lie 47 ps apart and on a scrub SRAM's write data, and setup fell from +10.3 to -7.4 ps at SS
+# after the hold buffers and legalization. Only a few endpoints are left, so this repair is short.
+# Setup comes first, since hold repair keeps setup slack and setup repair does not keep hold.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+check_placement -verbose
+
 # Repair antennas
 # The ASAP7 technology LEF has no antenna rules, so both commands are expected to find nothing.
 repair_antennas
