@@ -5,8 +5,8 @@ Isernia-ECC is one flat hard block per DDR5 channel, placed in the memory contro
 with the channel's command scheduler in its notch. These notes give you what the chip needs
 from the block and what the block needs from the chip. The ports and their rules are in
 *Isernia-ECC ports and registers*, and the derivations behind the figures are in
-*Isernia-ECC specification*. The figures come from the final database of the third route,
-built by the flow of commit b4c9185 on RTL a9c5e5e (runs/route_third.rst).
+*Isernia-ECC specification*. The figures come from the final database of the fourth route,
+built by the flow of commit 373d1e2 on RTL 86455a5 (runs/route_fourth.rst).
 
 Views
 -----
@@ -16,7 +16,7 @@ writes every view to ``build/flow/views``. ``make -f flow/flow.mk flow-views`` w
 a finished database alone and stops when a file of it is missing. The small text views are also committed in ``views/``, each with a first comment line that
 names the command that wrote it, and sign-off's rebuilt check proves them equal to the built
 ones. ``make -f flow/flow.mk flow-views-commit`` copies a fresh build into ``views/``. The committed
-views come from the final database of the third route.
+views come from the final database of the fourth route.
 
 .. list-table::
    :header-rows: 1
@@ -130,13 +130,13 @@ limit, and treat the block's 3% as already spent.
      - Worst static drop
      - Where
    * - VDD
-     - 13.8 mV, 1.97%
-     - (154.1, 69.4) um, in the channel between the two mark tables
+     - 11.6 mV, 1.66%
+     - (154.3, 72.6) um, in the channel between the two mark tables
    * - VSS
-     - 19.1 mV, 2.72%
-     - (154.3, 69.1) um, the same channel
+     - 14.3 mV, 2.04%
+     - (154.3, 92.3) um, the same channel, above the mark tables
 
-These are the project's own static IR check (tests/power) at 1.25 times 87.1 mW, with the
+These are the project's own static IR check (tests/power) at 1.25 times 86.8 mW, with the
 SRAMs at 3 mW each, fed at the M9 straps under the bumps. The SRAM power rests on their
 typical-only Liberty, so the drop is an estimate. The reports are in ``ir/``.
 
@@ -230,27 +230,27 @@ The insertion delay is the clock's arrival at the block's registers, counted fro
      - Earliest to latest register (ps)
    * - ``core_clk``
      - SS
-     - 396.8
-     - 34.6
+     - 411.0
+     - 41.5
    * - ``core_clk``
      - FF
-     - 260.1
-     - 35.5
+     - 271.6
+     - 40.3
    * - ``reg_clk``
      - SS
-     - 178.8
-     - 19.2
+     - 167.0
+     - 12.6
    * - ``reg_clk``
      - FF
-     - 104.6
-     - 10.2
+     - 99.9
+     - 10.3
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the
 clock port. A budget of 360 ps on ``rr_*``, for example, means that the data must be stable at
 the pin 360 ps after the clock edge reaches a register at the mean arrival. Balance the chip's
 tree so that the scheduler's and the mesh stop's registers see core_clk at the block's mean
 arrival, and the budgets then hold as written. The block's port registers lie within
-17.3 ps of the mean at SS and 19.4 ps at FF, against sign-off's 44 ps and the 30 ps that the
+21.0 ps of the mean at SS and 22.7 ps at FF, against sign-off's 44 ps and the 30 ps that the
 tree aims at. The budgets
 themselves are in *Isernia-ECC specification* (timing budget) and in the SDC.
 
@@ -325,20 +325,20 @@ final netlist), at the typical corner and 0.7 V, with the extracted parasitics.
      - Leakage (mW)
      - Total (mW)
    * - Sequential
-     - 13.86
-     - 2.18
+     - 13.85
+     - 2.14
      - 0.01
-     - 16.05
+     - 16.00
    * - Combinational
-     - 13.86
-     - 16.74
-     - 0.37
-     - 30.97
+     - 13.85
+     - 16.69
+     - 0.36
+     - 30.90
    * - Clock
-     - 9.55
-     - 6.35
+     - 9.50
+     - 6.22
      - 0.16
-     - 16.06
+     - 15.89
    * - Macro (8 x 3 mW)
      - n/a
      - n/a
@@ -348,7 +348,7 @@ final netlist), at the typical corner and 0.7 V, with the extracted parasitics.
      - n/a
      - n/a
      - n/a
-     - 87.08
+     - 86.78
 
 Each SRAM counts 3 mW at peak access, an estimate from its abstract model. A macro whose clock
 is gated in the workload has the shortfall added, as the specification states.
@@ -397,20 +397,23 @@ the L is covered on every layer.
 Known limits
 ------------
 
-* The block is not signed off. The whole sign-off run ends SIGNOFF OPEN, with two misses that
-  stand in ``signoff/pending`` with their figures: 4 pins over the 320 ps transition at SS and 2
-  at TT, and the rtl check's comparison (see the README).
+* The block is not signed off. The whole sign-off run of the fourth route ends SIGNOFF OPEN,
+  with one miss that stands in ``signoff/pending`` with its figures: 2 D pins inside the
+  datapath over the 320 ps transition at SS (350.7 ps the worst) and 1 at TT (320.4 ps), none at
+  FF. No port is on these nets. Every other check passes (see the README).
 * The Liberty arcs are nominal. They carry neither the 5% OCV derate nor the clock
   uncertainty, which the chip's own constraints apply. Their input constraints are scalars at
   an ideal transition at the pin, so the delay of the chip's driver and wire is timed by the
-  chip. The input arcs equal the block's own timing within 0.01 ps.
+  chip. The input arcs equal the block's own timing within 0.01 ps (tests/views, fourth route).
 * The model states each output's wire inside the block as the pin's capacitance, and a timer
   adds that to its load. Read so, the output arcs are later than the block's own timing by
-  up to 16.3 ps at SS and 6.8 ps at FF in the sampled ports (tests/views), the most on the outputs
-  whose buffer sits far from the pin (``rg_rdata``, ``rg_ack``, ``scan_out``). This is
-  pessimistic for setup into the chip's registers.
+  up to 16.3 ps at SS and 6.8 ps at FF in the sampled ports (tests/views), on the outputs whose
+  pins face the scrub SRAMs on the west edge, so that their buffers cannot stand at the pin
+  (``rg_ack``, ``rg_rdata[15]``, ``rg_rdata[31]``, ``scan_out[8]``, ``scan_out[15]``). The
+  other sampled outputs agree within 3 ps. This is pessimistic for setup into the chip's
+  registers.
 * Each output arc carries the late clock-to-output delay only. The block's early arrival is
-  up to 13 ps earlier at FF in the sampled ports, so hold into the chip's registers from a block
+  up to 18.4 ps earlier at FF in the sampled ports, so hold into the chip's registers from a block
   output is optimistic when you time it from the model. Time those paths with the netlist and
   SPEF, or allow that margin.
 * The model covers the functional mode. Time scan shift at the chip with the netlist, the SPEF

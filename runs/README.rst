@@ -31,12 +31,20 @@ third build           clock tree              -49.3     -94       +0.9   n/a    
 third build           global route            -2.9      -3        +4.6   0         n/a     22,550 um2  route_third
 third build           detailed route          -6.5      -8        +1.4   0         0       22,550 um2  route_third
 third build           ECO, signoff run        +1.6      0         +1.3   0         0       22,550 um2  route_third
+fourth build          synthesis               n/m       n/m       n/a    n/a       n/a     n/m         rtl_correspondence
+fourth build          detailed placement      +4.4      0         n/a    n/a       n/a     21,114 um2  route_fourth
+fourth build          clock tree              -5.8      -19       +2.4   n/a       n/a     22,423 um2  route_fourth
+fourth, first GR      global route            -7.4      -7        -7.0   0         n/a     22,539 um2  route_fourth
+fourth build          global route            +10.3     0         +10.1  0         n/a     22,543 um2  route_fourth
+fourth build          detailed route          -16.9     -50       +2.3   0         0       22,543 um2  route_fourth
+fourth build          ECO, flow's report      +3.6      0         +2.3   0         0       22,543 um2  route_fourth
+fourth build          final, signoff run      +3.6      0         +2.3   0         0       22,543 um2  route_fourth
 ====================  ======================  ========  ========  =====  ========  ======  ==========  ================
 
 The second route's final figures are sign-off's, on the extracted layout. Its DRC figure is the
 router's count, and signoff's drc passed on the GDS. Synthesis slack has no wires. Synthesis area counts standard cells only, the other areas count cells and
 macros, and n/m marks a figure that was not measured. The grid-only IR run on the current outline
-dropped 1.38% on VDD and 1.63% on VSS, against 2.4%. The second route's RTL is commit 6ddf0f9 and the third build's is a9c5e5e. The third build's
+dropped 1.38% on VDD and 1.63% on VSS, against 2.4%. The second route's RTL is commit 6ddf0f9, the third build's a9c5e5e and the fourth build's 86455a5. The third build's
 detailed-route figures are the ECO stage's own timing on the extracted wires, before its repair.
 Its chains by clock leaf are compared in scan_reorder, its reset registers in
 reset_distribution, and the gate simulation and RTL comparison in simulation_mismatch, with the

@@ -168,3 +168,133 @@ flow-final (``make -f flow/flow.mk flow-eco-slew`` runs it alone), the final dat
 the ECO stage, and its two slew misses stand in signoff/pending. Whether the router's later
 iterations clear the 955 violations, and what the buffers do to the two pins' slew on routed
 wires, was not seen.
+
+Own checks on the final database
+--------------------------------
+
+The project's own checks ran on the final database of the ECO stage (``6_final.odb`` and
+``6_final.v``), with the steps of ``make signoff``:
+
+- scan shift (tests/scan): PASS, all 16 chains (15 of 1,148 or 1,149 flops on core_clk, 91 on
+  reg_clk);
+- four-state simulation on ``6_final.v`` (tests/four_state): PASS;
+- gate bench on ``6_final.v`` (tests/gatesim): PASS, 33 of 33 runs;
+- target report (flow-targets): PASS at both corners::
+
+    Utilization 51.7% (17699.9 um2 of cells in 34206.4 um2 of rows clear of 8 macros, their halos and 1 blockage(s))
+    SLVT share 27.4% (32831 of 119684 standard cells)
+    Clock core_clk slow: mean insertion delay 411.0 ps over 17222 registers, 1807 port registers from -21.0 to +20.5 ps, skew 41.5 ps
+    Clock reg_clk slow: mean insertion delay 167.0 ps over 91 registers, 83 port registers from -7.7 to +4.9 ps, skew 12.6 ps
+    Clock core_clk fast: mean insertion delay 271.6 ps over 17222 registers, 1807 port registers from -17.6 to +22.7 ps, skew 40.3 ps
+    Clock reg_clk fast: mean insertion delay 99.9 ps over 91 registers, 83 port registers from -4.4 to +5.9 ps, skew 10.3 ps
+
+- power and static IR (tests/power): PASS, at TT from the activity of ``test=workload`` over
+  cycles 3422 to 11422, with the SRAMs at 3 mW each, fed at the bump sources::
+
+    Clock              9.503     6.224     0.163    15.890
+    Sequential        13.851     2.140     0.005    15.996
+    Combinational     13.846    16.692     0.359    30.897
+    total with the SRAMs at 3 mW each: 86.779 mW
+    currents for 119692 instances, 108.478 mW (1.25 x 86.779)
+    VDD: 11.60 mV, 1.66% of 0.7 V against 3.0%: PASS
+      11.60 mV at (154.3, 72.6) um, clkbuf_5_24__f_core_clk_regs/VDD
+    VSS: 14.30 mV, 2.04% of 0.7 V against 3.0%: PASS
+      14.25 mV at (154.3, 92.3) um, delaybuf_39_core_clk/VSS
+
+  The drop maps are ir_vdd_fourth.png and ir_vss_fourth.png beside this file. The worst drop on
+  both rails lies in the channel between the two mark tables, as on the third route.
+
+.. image:: ir_vdd_fourth.png
+
+.. image:: ir_vss_fourth.png
+
+- views against the routed block (tests/views): FAIL at SS on 10 of 82 arcs, the output arcs of
+  ``rg_ack``, ``rg_rdata[15]``, ``rg_rdata[31]``, ``scan_out[15]`` and ``scan_out[8]``, up to
+  16.3 ps late against 3 ps, and at FF on the same 10 arcs, up to 6.8 ps. The input arcs agree.
+  These pins lie on the west edge in front of the
+  scrub SRAMs, so their output buffers cannot stand at the pin: ``rg_ack``'s BUFx2 sits at
+  (1.2, 159.0) um above the macro for a pin at y = 133.6 um, and ``scan_out[8]``'s at
+  (41.5, 92.3) um beside it. The move of the output buffers in detailed placement cannot
+  serve them; the pins would have to leave the macros' edge.
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/isernia_ecc.toml --record -j 8`` on the ECO stage's final
+database ran at commit 8ec87d9 in 63 minutes, beside the release run below, and wrote
+``runs/signoff.csv``::
+
+    figures: bench_lines_per_kcycle=1000 bench_clean_latency_cycles=6 bench_iterative_cycles_per_line=12 bench_retry_permille=6 synth_cells=1.1042e+05 die_area_um2=56734 core_area_um2=55698 cell_area_um2=17700 wire_length_um=1.0305e+06 power_mw=72.65 period_ns=0.889 setup_slack_ns=0.003557 hold_slack_ns=0.002307 timed_endpoints=73568 exceptions=14 excepted_endpoints=340 max_delays_ns=0.889
+    SIGNOFF OPEN isernia_ecc (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, levels, faults, record
+
+Its electrical items::
+
+    fail slew/func/SS: 2 pins over; worst datapath/data_codeword[0].r2_half[5]$_DFF_P_/D 0.3507 ns (at most 0.32), datapath/data_codeword[0].r2_half[4]$_DFF_P_/D 0.3462 ns (at most 0.32)
+    fail slew/func/TT: 1 pins over; worst datapath/data_codeword[0].r2_half[5]$_DFF_P_/D 0.3204 ns (at most 0.32)
+    pass slew/func/FF : 0 pins over; worst datapath/data_codeword[0].r2_half[5]$_DFF_P_/D 0.3035 ns (at most 0.32)
+
+and the shift mode gives the same pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - third route
+     - fourth route
+   * - slack, setup at SS
+     - +1.6 ps
+     - +3.6 ps (``syndrome_word[13]`` to ``erasure_codeword[0].remainder_flag``)
+   * - slack, hold
+     - SS +18.6, TT +6.9, FF +1.3 ps
+     - SS +23.7, TT +13.6, FF +2.3 ps, in both modes
+   * - clocks
+     - pass, 16 of 16
+     - pass, 16 of 16: port registers within 21.0 ps at SS, 18.5 at TT, 22.7 at FF against
+       44.4 ps; clock slew 40.7 ps at TT against 60
+   * - electrical
+     - 4 pins at SS (352 ps), 2 at TT (322.5 ps) (open)
+     - 2 pins at SS (350.7 ps), 1 at TT (320.4 ps), none at FF (open)
+   * - rtl
+     - 621 registers and 30 SRAM inputs (open)
+     - pass: 16,860 of 17,309 next states and 838 of 838 SRAM inputs proved, 0 differences in
+       64 random runs
+   * - gatesim
+     - pass, 22 of 22
+     - pass, 22 of 22
+   * - power
+     - pass, 72.7 mW
+     - pass, 72.7 mW
+   * - ir
+     - pass, VDD 1.24%, VSS 1.67%
+     - pass, VDD 1.21%, VSS 1.55% (at most 2.4% at the workload's power)
+   * - rebuilt
+     - not listed
+     - pass, 8 of 8 committed views equal to the built ones
+   * - routing, drc, lvs
+     - pass
+     - pass
+
+Every other check passes: lock, size (98,980 cells against 147,000), structure, design, bench,
+coverage, crossings, equiv, grid, placement, mutants, macros, parasitics, corners, exceptions,
+constrained, sdc and goals.
+
+The release run, ``signoff run signoff/isernia_ecc.toml --release -j 6 --out
+build/signoff/release``, ran at the same commit beside it in 67 minutes and ended::
+
+    SIGNOFF FAIL isernia_ecc (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels, faults
+
+Under the release bars the open electrical row fails, and its record check found the figures
+equal to those that the recorded run had just written (19 of 19 items).
+
+What was not checked
+--------------------
+
+The slew ECO stage's router was stopped before it converged, so the buffers' effect on the two
+pins was never timed on routed wires. The cause of the 27 ps that setup lost from global to
+detailed routing, against 3.6 ps on the third route, was not traced. The views' output arcs on
+the five pins that face the scrub SRAMs were not fixed; moving those pins was not tried. CI was
+timed at commit 373d1e2 on a clean clone, with the views and both sign-off runs beside it, so
+its 34 min 11 s is longer than CI alone. The layout picture (route_fourth.png) is
+``flow/layout_image.tcl`` on ``6_final.odb`` with the supply nets hidden, scaled to 600 pixels
+with ``convert -resize 600x -colors 64``.
