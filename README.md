@@ -9,8 +9,8 @@ outline whose top-right quarter holds the channel's command scheduler.
 
 ![routed layout](runs/route_fourth.png)
 
-This is release 1.0 of the block, at the commit that records its sign-off run (named in the next
-commit's message and in runs/route_fourth.rst). It is **not signed off**: the whole `signoff run`
+This is release 1.0 of the block, at commit 9e9f4c2, which records its sign-off run. It is
+**not signed off**: the whole `signoff run`
 ends SIGNOFF OPEN, with 28 checks passing and one open on the pending list, electrical: 2 D pins
 inside the datapath over the 320 ps transition at SS (worst 350.7 ps) and 1 at TT (320.4 ps).
 No row is a `tool:` row. `signoff run --release` at the same commit ends SIGNOFF FAIL, since an
