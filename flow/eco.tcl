@@ -2,19 +2,9 @@
 
 source [file dirname [info script]]/load.tcl
 
-# Extract the routed wires in a session of their own
-# Extraction re-encodes every wire of the database that it reads (5.7 million wire entries became
-# 1.1 million on the second route), so the database that is repaired and saved here is
-# never extracted before it is written.
-set routed_spef $::env(RESULTS_DIR)/5_2_detail_route.spef
-set extract_script $::env(OBJECTS_DIR)/eco_extract.tcl
-set script [open $extract_script w]
-puts $script "read_db $::env(RESULTS_DIR)/5_2_detail_route.odb"
-puts $script "define_process_corner -ext_model_index 0 X"
-puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-puts $script "write_spef $routed_spef"
-close $script
-exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(NUM_CORES) $extract_script >@ stdout 2>@ stderr
+# The slew ECO stage wrote its database before extracting it, and its parasitics beside it, so
+# this stage reads both and extracts nothing before it saves.
+set routed_spef $::env(RESULTS_DIR)/5_3_eco_slew.spef
 
 # Load the slow and fast corners
 source $::env(PLATFORM_TCL)
@@ -25,7 +15,7 @@ foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner fast $lib
 }
-read_db $::env(RESULTS_DIR)/5_2_detail_route.odb
+read_db $::env(RESULTS_DIR)/5_3_eco_slew.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -117,9 +107,22 @@ global_route -start_incremental
 # block left 1,465 violations after 27 minutes and was not converging (runs/route_third.rst).
 # repair_timing is not used, because it reroutes the nets of the cells that it changes in the
 # global router, which removes their routed wires.
+proc vt_variant {master vt} {
+  return [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L|SL)$} $master "_ASAP7_75t_$vt"]]
+}
+proc find_instance {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance $name in the database"
+  }
+  return $inst
+}
 proc swap_to_slvt {inst reason} {
   set master [[$inst getMaster] getName]
-  set faster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL]]
+  set faster [vt_variant $master SL]
   if {$faster eq "NULL" || [$faster getName] eq $master} {
     return 0
   }
@@ -144,13 +147,7 @@ proc failing_path_cells {} {
 for {set round 1} {$round <= 3} {incr round} {
   set swapped 0
   foreach name [failing_path_cells] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "no instance $name in the database"
-    }
+    set inst [find_instance $block $name]
     incr swapped [swap_to_slvt $inst setup]
   }
   puts "Setup round $round: $swapped cells swapped"
@@ -178,6 +175,76 @@ proc slew_drivers {} {
 foreach inst [slew_drivers] {
   if {![swap_to_slvt $inst slew]} {
     puts "[$inst getName]: [[$inst getMaster] getName] has no faster cell of its footprint"
+  }
+}
+
+# Swap cells of each failing hold path to another threshold voltage
+# On the fifth route one functional path missed hold by 0.07 ps at FF after the slew ECO had routed
+# the block again. Each candidate is a logic cell of the path (to a slower voltage) or its capture
+# register (to either other voltage, whose hold time and clock pin differ); a swap is kept only
+# if the worst hold slack over both corners improves and the worst setup slack does not fall
+# below zero or below what it was. Hold is judged with scan_en free, as the shift mode's hold is.
+proc failing_hold_candidates {} {
+  utl::teeStringBegin
+  report_checks -path_delay min -slack_max 0 -group_path_count 20 -endpoint_path_count 1 -format full
+  set report [utl::teeStringEnd]
+  set candidates {}
+  foreach {match name pin cell} [regexp -all -inline -line {\s(\S+)/(\w+) \((\w+)\)$} $report] {
+    set name [string map {\\ {}} $name]
+    if {[regexp {^(SDF|DFF)} $cell]} {
+      if {$pin eq "D" || $pin eq "SI" || $pin eq "SE"} {
+        foreach vt {L SL} {
+          dict set candidates [list $name $vt] 1
+        }
+      }
+    } elseif {![regexp {^(ICG|fakeram)} $cell]} {
+      foreach vt {L R} {
+        dict set candidates [list $name $vt] 1
+      }
+    }
+  }
+  return [dict keys $candidates]
+}
+
+# Worst hold slack with scan_en free, and worst setup slack with scan_en held at 0, as the ECO
+# stage judges them
+proc worst_slacks {} {
+  unset_case_analysis [get_ports scan_en]
+  set hold [sta::worst_slack -min]
+  set_case_analysis 0 [get_ports scan_en]
+  return [list $hold [sta::worst_slack -max]]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [worst_slacks] hold_now setup_now
+  if {$hold_now >= 0} {
+    break
+  }
+  unset_case_analysis [get_ports scan_en]
+  set candidates [failing_hold_candidates]
+  set_case_analysis 0 [get_ports scan_en]
+  set kept 0
+  foreach candidate $candidates {
+    lassign $candidate name vt
+    set inst [find_instance $block $name]
+    set master [$inst getMaster]
+    set other [vt_variant [$master getName] $vt]
+    if {$other eq "NULL" || [$other getName] eq [$master getName]} {
+      continue
+    }
+    $inst swapMaster $other
+    lassign [worst_slacks] hold_new setup_new
+    if {$hold_new > $hold_now && $setup_new >= min(0.0, $setup_now)} {
+      puts "$name: [$master getName] swapped to [$other getName] for hold"
+      set hold_now $hold_new
+      set setup_now $setup_new
+      incr kept
+    } else {
+      $inst swapMaster $master
+    }
+  }
+  puts "Hold round $round: $kept cells swapped"
+  if {!$kept} {
+    break
   }
 }
 report_corners "footprint repair"
@@ -208,16 +275,16 @@ foreach net [open_nets $block] {
 if {[llength $open]} {
   error "[llength $open] nets have no wires: [lrange $open 0 9]"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_3_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_antennas.log
 
 # Write the database before extraction, as the final stage does
-save_stage 5_3_eco.odb
+save_stage 5_4_eco.odb
 
 # Time the repaired block on its extracted wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_eco.spef
-read_corners $::env(RESULTS_DIR)/5_3_eco.spef
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_corners $::env(RESULTS_DIR)/5_4_eco.spef
 set_propagated_clock [all_clocks]
 source $::env(SDC_FILE)
 report_corners "ECO"

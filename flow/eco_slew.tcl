@@ -1,15 +1,19 @@
 # Isernia-ECC routed slew ECO
-# A pin that is still over the slew limit after the footprint repair of the ECO stage needs a
-# buffer and new wires. This stage places one buffer halfway along each such net, in free space,
-# with every other cell held where it is, marks only the changed nets for routing, and runs the
-# detailed router on the ECO stage's database. On the fourth build two D pins of
-# data_codeword[0].r2_half reached 351 and 346 ps at SS, each at the end of a 132 um wire from
-# an SLVT BUFx2 (runs/, fourth route).
+# A pin over the slew limit on the routed wires needs a buffer and new wires. This stage reads the
+# detailed route's database, places one buffer halfway along each net with an input pin over the
+# limit, in free space, with every other cell held where it is, and routes the block again along
+# the kept guides. The footprint ECO stage (flow/eco.tcl) then repairs setup and slew on its wires
+# by threshold-voltage swaps, which keep every wire. On the fourth build two D pins of
+# data_codeword[0].r2_half reached 368 and 363 ps at SS after detailed routing, each at the end of
+# a 132 um wire from a BUFx2 that repair placed at global route (runs/, fourth route).
 #
-# The stage is not part of flow-final. The router passes over the whole block even with two nets
-# to route: on the fourth build its first iteration took 25 minutes on 12 threads at up to
-# 46.3 GB and found 955 violations among the wires that detailed routing had left clean, and the
-# run was stopped in its second iteration (runs/, fourth route).
+# Why the whole block is routed again: with the routed wires kept, the router passes over the
+# whole block at the time and memory of a full detailed route even with four nets to route. On the
+# fourth build its first iteration took 25 minutes on 12 threads at up to 46.3 GB and found 955
+# violations; clearing the guides of every untouched net changed neither, and in its third
+# iteration, after 69 minutes, it stopped with DRT-1231 on a pin of a net that no change had
+# touched (a scan input with no access point beside the kept wires). Routing along the kept
+# guides with no wires is the detailed route's own run, which converges.
 
 source [file dirname [info script]]/load.tcl
 
@@ -22,7 +26,7 @@ foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner fast $lib
 }
-read_db $::env(RESULTS_DIR)/5_3_eco.odb
+read_db $::env(RESULTS_DIR)/5_2_detail_route.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -30,12 +34,25 @@ set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# The ECO stage's parasitics belong to this database, which it wrote before extracting
+# Read the routed wires' parasitics at both corners
+# Extraction re-encodes every wire of the database that it reads (5.7 million wire entries became
+# 1.1 million on the second route), so the routed database is extracted in a session of its own
+# and the database that is saved here is never extracted before it is written. ASAP7 has one set
+# of extraction rules, so both corners read the same parasitics.
 proc read_corners {spef} {
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
-read_corners $::env(RESULTS_DIR)/5_3_eco.spef
+set routed_spef $::env(RESULTS_DIR)/5_2_detail_route.spef
+set extract_script $::env(OBJECTS_DIR)/eco_slew_extract.tcl
+set script [open $extract_script w]
+puts $script "read_db $::env(RESULTS_DIR)/5_2_detail_route.odb"
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $script "write_spef $routed_spef"
+close $script
+exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(NUM_CORES) $extract_script >@ stdout 2>@ stderr
+read_corners $routed_spef
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 source $::env(SDC_FILE)
@@ -76,7 +93,7 @@ proc open_nets {block} {
   return $names
 }
 
-report_corners "the footprint repair"
+report_corners "detailed route"
 
 # Collect the input pins over the slew limit at either corner, by net
 proc slew_loads {} {
@@ -179,8 +196,18 @@ if {[dict size $loads]} {
   }
   global_route -end_incremental
 
-  # Route the changed nets; the router keeps every other net's wires
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_slew_drc.rpt \
+  # Route the block again along the guides, with every signal wire removed
+  # The guides of the unchanged nets are the global route's, so this is the detailed route's own
+  # run with four more nets (the header says why the kept wires are not reused).
+  set removed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "Wires removed from $removed nets; the guides are kept"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_slew_drc.rpt \
     -drc_report_iter_step 5 -droute_end_iter 25 -verbose 1
 
   # Stop on a net left without wires
@@ -194,14 +221,14 @@ if {[dict size $loads]} {
     error "[llength $open] nets have no wires: [lrange $open 0 9]"
   }
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_antennas.log
-save_stage 5_4_eco_slew.odb
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_antennas.log
+save_stage 5_3_eco_slew.odb
 
 # Time the repaired block on its extracted wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_slew.spef
-read_corners $::env(RESULTS_DIR)/5_4_eco_slew.spef
+write_spef $::env(RESULTS_DIR)/5_3_eco_slew.spef
+read_corners $::env(RESULTS_DIR)/5_3_eco_slew.spef
 set_propagated_clock [all_clocks]
 source $::env(SDC_FILE)
 report_corners "the slew ECO"
