@@ -107,10 +107,11 @@ runs are named by their
        rail on the planned outline (nine on the current one). The M8 and M9 straps are
        sized by a grid-only IR run before the outline freezes.
      - runs/ grid-only IR run (1.38% on VDD and 1.63% on VSS at 170.2 mW on the current
-       outline). On the routed grid of the fourth route, signoff ir passes with 1.21% on VDD and 1.55% on VSS, and the
-       own check (tests/power, runs/ workload power and IR drop) gives 1.66% on VDD and 2.04%
-       on VSS at 1.25 times the workload's 86.8 mW with each SRAM at 3 mW (runs/, fourth
-       route). The third route's were 1.24% and 1.67% by sign-off, 1.97% and 2.72% by the own
+       outline). On the routed grid of the fifth route, signoff ir passes with 1.20% on VDD and 1.55% on VSS, and the
+       own check (tests/power, runs/ workload power and IR drop) gives 1.65% on VDD and 2.04%
+       on VSS at 1.25 times the workload's 86.8 mW with each SRAM at 3 mW (runs/, fifth
+       route). The fourth route's were 1.21% and 1.55% by sign-off, 1.66% and 2.04% by the own
+       check; the third route's were 1.24% and 1.67% by sign-off, 1.97% and 2.72% by the own
        check
    * - B2
      - serious

@@ -5,8 +5,8 @@ Isernia-ECC is one flat hard block per DDR5 channel, placed in the memory contro
 with the channel's command scheduler in its notch. These notes give you what the chip needs
 from the block and what the block needs from the chip. The ports and their rules are in
 *Isernia-ECC ports and registers*, and the derivations behind the figures are in
-*Isernia-ECC specification*. The figures come from the final database of the fourth route,
-built by the flow of commit 373d1e2 on RTL 86455a5 (runs/route_fourth.rst).
+*Isernia-ECC specification*. The figures come from the final database of the fifth route,
+built by the flow of commit 5e33291 on RTL 86455a5 (runs/route_fifth.rst).
 
 Views
 -----
@@ -16,7 +16,7 @@ writes every view to ``build/flow/views``. ``make -f flow/flow.mk flow-views`` w
 a finished database alone and stops when a file of it is missing. The small text views are also committed in ``views/``, each with a first comment line that
 names the command that wrote it, and sign-off's rebuilt check proves them equal to the built
 ones. ``make -f flow/flow.mk flow-views-commit`` copies a fresh build into ``views/``. The committed
-views come from the final database of the fourth route.
+views come from the final database of the fifth route.
 
 .. list-table::
    :header-rows: 1
@@ -130,10 +130,10 @@ limit, and treat the block's 3% as already spent.
      - Worst static drop
      - Where
    * - VDD
-     - 11.6 mV, 1.66%
+     - 11.6 mV, 1.65%
      - (154.3, 72.6) um, in the channel between the two mark tables
    * - VSS
-     - 14.3 mV, 2.04%
+     - 14.2 mV, 2.04%
      - (154.3, 92.3) um, the same channel, above the mark tables
 
 These are the project's own static IR check (tests/power) at 1.25 times 86.8 mW, with the
@@ -230,27 +230,27 @@ The insertion delay is the clock's arrival at the block's registers, counted fro
      - Earliest to latest register (ps)
    * - ``core_clk``
      - SS
-     - 411.0
-     - 41.5
+     - 411.2
+     - 40.6
    * - ``core_clk``
      - FF
-     - 271.6
-     - 40.3
+     - 271.9
+     - 40.7
    * - ``reg_clk``
      - SS
-     - 167.0
-     - 12.6
+     - 166.9
+     - 12.8
    * - ``reg_clk``
      - FF
-     - 99.9
-     - 10.3
+     - 99.8
+     - 10.4
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the
 clock port. A budget of 360 ps on ``rr_*``, for example, means that the data must be stable at
 the pin 360 ps after the clock edge reaches a register at the mean arrival. Balance the chip's
 tree so that the scheduler's and the mesh stop's registers see core_clk at the block's mean
 arrival, and the budgets then hold as written. The block's port registers lie within
-21.0 ps of the mean at SS and 22.7 ps at FF, against sign-off's 44 ps and the 30 ps that the
+21.1 ps of the mean at SS and 22.5 ps at FF, against sign-off's 44 ps and the 30 ps that the
 tree aims at. The budgets
 themselves are in *Isernia-ECC specification* (timing budget) and in the SDC.
 
@@ -397,17 +397,15 @@ the L is covered on every layer.
 Known limits
 ------------
 
-* The block is not signed off. The whole sign-off run of the fourth route ends SIGNOFF OPEN,
-  with one miss that stands in ``signoff/pending`` with its figures: 2 D pins inside the
-  datapath over the 320 ps transition at SS (350.7 ps the worst) and 1 at TT (320.4 ps), none at
-  FF. No port is on these nets. Every other check passes (see the README).
+* The block is signed off: the whole sign-off run of the fifth route ends SIGNOFF PASS with an
+  empty pending list (see the README). Hold at FF is met by 0.08 ps on one internal path.
 * The Liberty arcs are nominal. They carry neither the 5% OCV derate nor the clock
   uncertainty, which the chip's own constraints apply. Their input constraints are scalars at
   an ideal transition at the pin, so the delay of the chip's driver and wire is timed by the
-  chip. The input arcs equal the block's own timing within 0.01 ps (tests/views, fourth route).
+  chip. The input arcs equal the block's own timing within 0.01 ps (tests/views, fifth route).
 * The model states each output's wire inside the block as the pin's capacitance, and a timer
   adds that to its load. Read so, the output arcs are later than the block's own timing by
-  up to 16.3 ps at SS and 6.8 ps at FF in the sampled ports (tests/views), on the outputs whose
+  up to 16.2 ps at SS and 6.7 ps at FF in the sampled ports (tests/views), on the outputs whose
   pins face the scrub SRAMs on the west edge, so that their buffers cannot stand at the pin
   (``rg_ack``, ``rg_rdata[15]``, ``rg_rdata[31]``, ``scan_out[8]``, ``scan_out[15]``). The
   other sampled outputs agree within 3 ps. This is pessimistic for setup into the chip's

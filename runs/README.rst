@@ -39,12 +39,17 @@ fourth build          global route            +10.3     0         +10.1  0      
 fourth build          detailed route          -16.9     -50       +2.3   0         0       22,543 um2  route_fourth
 fourth build          ECO, flow's report      +3.6      0         +2.3   0         0       22,543 um2  route_fourth
 fourth build          final, signoff run      +3.6      0         +2.3   0         0       22,543 um2  route_fourth
+fifth route           slew ECO                -23.3     -57       -0.1   n/a       0       22,543 um2  route_fifth
+fifth route           ECO, flow's report      +2.5      0         +0.1   n/a       0       22,543 um2  route_fifth
+fifth route           final, signoff run      +2.5      0         +0.1   n/a       0       22,543 um2  route_fifth
 ====================  ======================  ========  ========  =====  ========  ======  ==========  ================
 
 The second route's final figures are sign-off's, on the extracted layout. Its DRC figure is the
 router's count, and signoff's drc passed on the GDS. Synthesis slack has no wires. Synthesis area counts standard cells only, the other areas count cells and
 macros, and n/m marks a figure that was not measured. The grid-only IR run on the current outline
-dropped 1.38% on VDD and 1.63% on VSS, against 2.4%. The second route's RTL is commit 6ddf0f9, the third build's a9c5e5e and the fourth build's 86455a5. The third build's
+dropped 1.38% on VDD and 1.63% on VSS, against 2.4%. The second route's RTL is commit 6ddf0f9, the third build's a9c5e5e and the fourth build's 86455a5. The fifth route is the fourth build's detailed route through the slew ECO, which routes the
+block again, and the footprint ECO; its slew ECO figures are that stage's own timing on its
+extracted wires. The third build's
 detailed-route figures are the ECO stage's own timing on the extracted wires, before its repair.
 Its chains by clock leaf are compared in scan_reorder, its reset registers in
 reset_distribution, and the gate simulation and RTL comparison in simulation_mismatch, with the

@@ -291,7 +291,7 @@ What was not checked
 --------------------
 
 The slew ECO stage's router was stopped before it converged, so the buffers' effect on the two
-pins was never timed on routed wires. The cause of the 27 ps that setup lost from global to
+pins was never timed on routed wires here; the fifth route (route_fifth.rst) completes it. The cause of the 27 ps that setup lost from global to
 detailed routing, against 3.6 ps on the third route, was not traced. The views' output arcs on
 the five pins that face the scrub SRAMs were not fixed; moving those pins was not tried. CI was
 timed at commit 373d1e2 on a clean clone, with the views and both sign-off runs beside it, so

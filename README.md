@@ -7,47 +7,46 @@ and scrubs memory in the background through a 64-line scrub queue. The block is 
 at a 1.125 GHz core clock, with eight fakeram7 SRAM macros, full scan in 16 chains, and an L-shaped
 outline whose top-right quarter holds the channel's command scheduler.
 
-![routed layout](runs/route_fourth.png)
+![routed layout](runs/route_fifth.png)
 
-This is release 1.0 of the block, at commit 9e9f4c2, which records its sign-off run. It is
-**not signed off**: the whole `signoff run`
-ends SIGNOFF OPEN, with 28 checks passing and one open on the pending list, electrical: 2 D pins
-inside the datapath over the 320 ps transition at SS (worst 350.7 ps) and 1 at TT (320.4 ps).
-No row is a `tool:` row. `signoff run --release` at the same commit ends SIGNOFF FAIL, since an
-open row fails under the release bars (29 passed, electrical failed). The figures below come
-from the fourth route (runs/route_fourth.rst): RTL 86455a5, built to GDS by the flow of commit
-373d1e2, and the whole `signoff run signoff/isernia_ecc.toml --record` made on that
-database at commit 8ec87d9 (`runs/signoff.csv`). An earlier candidate, the third route at
-commit fec322f, ended SIGNOFF OPEN with rtl and electrical open, and is superseded.
+This is the block after release 1.0 (commit 9e9f4c2, not signed off). It is **signed off**: the
+whole `signoff run signoff/isernia_ecc.toml --record` at commit ba7ce83 ends SIGNOFF PASS, with
+29 checks passing and nothing on the pending list. No row is a `tool:` row. The
+figures below come from the fifth route (runs/route_fifth.rst): RTL 86455a5, the fourth build's
+detailed route taken by the flow of commit 5e33291 through the slew ECO stage, which buffers the
+two pins that were over the slew limit and routes the block again, and the footprint ECO stage;
+the text views were committed at ba7ce83. `signoff run --release` has not been run on this
+database. The fourth route (release 1.0's sign-off run at commit 8ec87d9) ended SIGNOFF OPEN on
+those two pins, and is superseded.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| peak-workload throughput | at least 1000 lines per 1000 cycles | 1000 | signoff bench (+test=workload), whole run at 8ec87d9 |
-| clean-line latency | at most 6 cycles | 6 | signoff bench (+test=clean), whole run at 8ec87d9 |
-| iterative path rate | at most 12 cycles a line (8 + ceil(40 / CHIEN_POSITIONS) at 10 positions) | 12 | signoff bench (+test=failed_device), whole run at 8ec87d9 |
-| retries of a random one-in-sixteen stream | under 1% of its extra-error lines | 0.6% | signoff bench (+test=random16), whole run at 8ec87d9 |
+| peak-workload throughput | at least 1000 lines per 1000 cycles | 1000 | signoff bench (+test=workload), whole run at ba7ce83 |
+| clean-line latency | at most 6 cycles | 6 | signoff bench (+test=clean), whole run at ba7ce83 |
+| iterative path rate | at most 12 cycles a line (8 + ceil(40 / CHIEN_POSITIONS) at 10 positions) | 12 | signoff bench (+test=failed_device), whole run at ba7ce83 |
+| retries of a random one-in-sixteen stream | under 1% of its extra-error lines | 0.6% | signoff bench (+test=random16), whole run at ba7ce83 |
 | solver iteration | one cycle | asserted in the solver, checked by tests/solver | 86455a5 |
-| setup at SS with OCV, routed and extracted, both modes | no negative slack | +3.6 ps at SS in func (shift +342 ps); third route +1.6 ps | signoff slack, whole run at 8ec87d9 |
-| hold at SS, TT and FF, routed and extracted, both modes | no negative slack | SS +23.7 ps, TT +13.6 ps, FF +2.3 ps in both modes; third route FF +1.3 ps | signoff slack, whole run at 8ec87d9 |
-| registers on port paths | within 5% of the period (44 ps) of the mean arrival; the tree aims at 30 ps | core_clk -21.0 to +20.5 ps at SS, -17.6 to +22.7 ps at FF; reg_clk -7.7 to +4.9 ps at SS, -4.4 to +5.9 ps at FF (third route: within 19.4 ps) | signoff clocks and flow-targets on 6_final.odb at 373d1e2 |
-| clock slew at the registers | at most 60 ps at TT | 40.7 ps at TT on the slowest of 17,313 clock pins (clocks passes 16 of 16) | signoff clocks, whole run at 8ec87d9 |
-| clock insertion delay | reported | core_clk 411.0 ps at SS, 271.6 ps at FF (third route 396.8 and 260.1, second 439.7 and 267.4); reg_clk 167.0 and 99.9 ps | flow-targets on 6_final.odb at 373d1e2 |
-| transition | at most 320 ps | **2 pins at SS (350.7 and 346.2 ps) and 1 at TT (320.4 ps) over**, none at FF; third route 4 at SS and 2 at TT | signoff electrical, whole run at 8ec87d9 |
+| setup at SS with OCV, routed and extracted, both modes | no negative slack | +2.5 ps at SS in func (shift +342 ps); fourth route +3.6 ps | signoff slack, whole run at ba7ce83 |
+| hold at SS, TT and FF, routed and extracted, both modes | no negative slack | SS +23.7 ps, TT +13.7 ps, FF +0.08 ps in both modes; fourth route FF +2.3 ps | signoff slack, whole run at ba7ce83 |
+| registers on port paths | within 5% of the period (44 ps) of the mean arrival; the tree aims at 30 ps | core_clk -21.1 to +19.5 ps at SS, -18.2 to +22.5 ps at FF; reg_clk -7.8 to +5.0 ps at SS, -4.5 to +5.9 ps at FF (fourth route: within 22.7 ps) | signoff clocks, whole run at ba7ce83; flow-targets on 6_final.odb at 5e33291 |
+| clock slew at the registers | at most 60 ps at TT | 40.7 ps at TT on the slowest of 17,313 clock pins (clocks passes 16 of 16) | signoff clocks, whole run at ba7ce83 |
+| clock insertion delay | reported | core_clk 411.2 ps at SS, 271.9 ps at FF (fourth route 411.0 and 271.6, second 439.7 and 267.4); reg_clk 166.9 and 99.8 ps | flow-targets on 6_final.odb at 5e33291 |
+| transition | at most 320 ps | no pin over at SS, TT or FF (worst 294.7 ps at SS, 286.4 ps at TT, 300.3 ps at FF); fourth route 2 pins at SS (350.7 ps) and 1 at TT (320.4 ps) over | signoff electrical, whole run at ba7ce83 |
 | hold buffers | as few as the tree allows | 8,611 (627.7 um2) at global route; third route 8,477 (618.0 um2), second route 16,481 (1,201.5 um2) | runs/route_fourth.rst, runs/scan_reorder.rst |
-| SLVT share | at most 28% of cells | 27.4% of 119,684 cells | flow-targets on 6_final.odb at 373d1e2 |
-| utilization | 48% of the free area at the start | 51.7% of the free area after the tree, repair and routing | flow-targets on 6_final.odb at 373d1e2 |
-| outline | `die_area_um2` at most 56,734 (the frozen 276.48 x 205.20 um box) | 56,734 | signoff goals, whole run at 8ec87d9 |
-| routing | no violation, signals on M2 to M7, M8 and M9 power only | 0 violations after 8 iterations, 1,030,452 um of wire; signoff routing passes | signoff routing, runs/route_fourth.rst |
-| DRC and LVS | no class of error beyond a stock block's | drc and lvs pass | signoff drc, lvs, whole run at 8ec87d9 |
-| static IR drop per rail at 1.25 times the peak workload's power | at most 3% | sign-off: VDD 1.21%, VSS 1.55% at its workload's power (72.7 mW), against its 2.4% there; own check (tests/power): VDD 1.66%, VSS 2.04% at 1.25 x 86.8 mW | signoff ir, whole run at 8ec87d9; make test-power-ir on 6_final.odb at 373d1e2 |
-| power at the peak workload | reported | sign-off: 72.7 mW at TT; own check at TT: 86.8 mW (clock 15.9, sequential 16.0, combinational 30.9, SRAMs 8 x 3.0) | signoff power, whole run at 8ec87d9; make test-power-ir at 373d1e2 |
-| cells | the corrected planned size, 98,888 logic cells from the first synthesis at 10 Chien positions (the specification's limit is 98,000) | 98,980 cells in sign-off's count (buffers and ties aside, size passes against its 147,000); 119,684 standard cells routed; 110,419 after synthesis | signoff size, whole run at 8ec87d9 |
-| RTL against the netlist | every register, output and SRAM input equal | passes on the synthesized, scan-swap and final databases (0 of 17,309 registers and 0 of 838 SRAM inputs different; 443 of 53,903 points rest on random cycles) | signoff rtl, whole run at 8ec87d9; runs/rtl_correspondence.rst |
-| gate simulation of the final netlist | every bench run passes | 22 of 22 (synthesized and final netlists); own gate bench 33 of 33 | signoff gatesim, whole run at 8ec87d9; tests/gatesim at 373d1e2 |
-| four-state simulation | no control output unknown after reset | passes on the RTL and on 6_final.v | tests/four_state at 373d1e2 |
-| scan shift | every chain shifts | all 16 chains pass on 6_final.odb | tests/scan at 373d1e2 |
+| SLVT share | at most 28% of cells | 27.4% of 119,686 cells | flow-targets on 6_final.odb at 5e33291 |
+| utilization | 48% of the free area at the start | 51.7% of the free area after the tree, repair and routing | flow-targets on 6_final.odb at 5e33291 |
+| outline | `die_area_um2` at most 56,734 (the frozen 276.48 x 205.20 um box) | 56,734 | signoff goals, whole run at ba7ce83 |
+| routing | no violation, signals on M2 to M7, M8 and M9 power only | 0 violations after 7 iterations of the slew ECO's route, 1,030,551 um of wire; signoff routing passes | signoff routing, whole run at ba7ce83; runs/route_fifth.rst |
+| DRC and LVS | no class of error beyond a stock block's | drc and lvs pass | signoff drc, lvs, whole run at ba7ce83 |
+| static IR drop per rail at 1.25 times the peak workload's power | at most 3% | sign-off: VDD 1.20%, VSS 1.55% at its workload's power (72.7 mW), against its 2.4% there; own check (tests/power): VDD 1.65%, VSS 2.04% at 1.25 x 86.8 mW | signoff ir, whole run at ba7ce83; make test-power-ir on 6_final.odb at 5e33291 |
+| power at the peak workload | reported | sign-off: 72.7 mW at TT; own check at TT: 86.8 mW (clock 15.9, sequential 16.0, combinational 30.9, SRAMs 8 x 3.0) | signoff power, whole run at ba7ce83; make test-power-ir at 5e33291 |
+| cells | the corrected planned size, 98,888 logic cells from the first synthesis at 10 Chien positions (the specification's limit is 98,000) | 98,980 cells in sign-off's count (buffers and ties aside, size passes against its 147,000); 119,686 standard cells routed; 110,419 after synthesis | signoff size, whole run at ba7ce83 |
+| RTL against the netlist | every register, output and SRAM input equal | passes on the synthesized, scan-swap and final databases (0 of 17,309 registers and 0 of 838 SRAM inputs different; 443 of 53,903 points rest on random cycles) | signoff rtl, whole run at ba7ce83; runs/rtl_correspondence.rst |
+| gate simulation of the final netlist | every bench run passes | 22 of 22 (synthesized and final netlists); own gate bench 33 of 33 | signoff gatesim, whole run at ba7ce83; tests/gatesim at 5e33291 |
+| four-state simulation | no control output unknown after reset | passes on the RTL and on 6_final.v | tests/four_state at 5e33291 |
+| scan shift | every chain shifts | all 16 chains pass on 6_final.odb | tests/scan at 5e33291 |
 | CI time | well inside 180 minutes | 34 min 11 s at 373d1e2, `make ci` passing, with the views and two sign-off runs beside it on the machine | .ci/run on a clean clone |
 
 ## Using the repository
@@ -67,18 +66,19 @@ through every chain, and the four-state simulation on the synthesized netlist.
 | `make test` | model, solver and bench checks only |
 | `make -f flow/flow.mk flow-place` | synthesis to detailed placement under build/flow |
 | `make -f flow/flow.mk flow-ir-grid` | the grid-only IR run |
-| `make -f flow/flow.mk flow-final` | clock tree, routing, the ECO stage, fill, the final database and the GDS |
-| `make -f flow/flow.mk flow-eco-slew` | the buffering slew ECO on the ECO stage's database, outside flow-final (flow/eco_slew.tcl) |
+| `make -f flow/flow.mk flow-final` | clock tree, routing, the slew ECO and footprint ECO stages, fill, the final database and the GDS |
+| `make -f flow/flow.mk flow-eco-slew` | the detailed route and the slew ECO stage alone (flow/eco_slew.tcl) |
 | `make -f flow/flow.mk flow-targets` | the project's own target report on the final database: utilization, SLVT share, and skew and insertion delay at the port registers, one corner a session |
 | `make test-power-ir` | the own power and static IR check of the final database (tests/power) |
 | `make views` | the hand-off views in build/flow/views: GDS, netlist, SPEF at both corners, both SDCs, abstract LEF, Liberty at SS and FF (one corner a session), timing reports, IR reports, pin order, bump map and scan chain list |
 | `make -f flow/flow.mk flow-views-commit` | copies the built text views into views/ |
 | `make signoff` | the whole build to GDS, the scan shift simulation, the four-state simulation and the gate bench on the final netlist, the target report, power and IR, the views and their test, and the whole `signoff run` |
 
-`make signoff` takes about five hours on this machine: synthesis to placement 25 minutes, the
-tree and global route 45 minutes, detailed routing 1 hour 45 minutes on 12 threads with up to
-46.0 GB of memory, the ECO stage 15 minutes, the final stage and GDS 10 minutes, the own checks
-and views about 30 minutes, and the whole `signoff run` about 70 minutes.
+`make signoff` takes about six hours on this machine: synthesis to placement 25 minutes, the
+tree and global route 45 minutes, detailed routing 1 hour 40 minutes on 12 threads with up to
+46.0 GB of memory, the slew ECO stage, which routes the block again, 1 hour 25 minutes with up
+to 47.8 GB, the footprint ECO stage 7 minutes, the final stage and GDS 10 minutes, the own checks
+and views about 30 minutes, and the whole `signoff run` about 40 minutes.
 
 The design is one flat level, so flat timing across a hierarchy does not apply: `signoff` times the
 whole block flat in every mode and corner.
@@ -110,27 +110,28 @@ Icarus Verilog and Python 3.11. No package is installed from a registry.
 
 ## Open items and known weaknesses
 
-- The design is not signed off. signoff/pending holds one row, with its figures and cause:
-  electrical, 2 D pins of `datapath/data_codeword[0].r2_half` over the 320 ps transition at SS
-  (350.7 and 346.2 ps) and one at TT (320.4 ps). Each is the far end of a 132 um wire up the
-  block's west edge from a BUFx2 that repair placed at global route; the global route's estimate
-  of the wire passed with a 30% slew margin. The ECO stage swapped both drivers to SLVT, which
-  was not enough. No port is on these nets.
-- The slew ECO stage (flow/eco_slew.tcl) buffers the two pins and marks only their nets for
-  routing, but the router passes over the whole block: its first iteration took 25 minutes on
-  12 threads at up to 46.3 GB and found 955 violations among wires that detailed routing had left
-  clean. It was stopped in its second iteration, so it is outside flow-final and the recorded
-  figures come from the database before it (runs/route_fourth.rst). An ECO route that touches
-  only the changed nets is still missing.
-- tests/views compares the Liberty views with the routed block's own timing: it fails on 10 of 82 arcs at each corner, the output arcs of `rg_ack`, `rg_rdata[15]`, `rg_rdata[31]`, `scan_out[8]` and `scan_out[15]`, up to 16.3 ps at SS and 6.8 ps at FF against 3 ps. Their pins face the scrub SRAMs on the west edge, so their output buffers stand beyond the macro, up to 26 um from the pin, and the view counts that wire twice. The input arcs agree within 0.01 ps. Moving those pins off the macros' edge was not tried (runs/route_fourth.rst).
+- `signoff run --release` has not been run on the fifth route, so no release names it yet; release
+  1.0 (commit 9e9f4c2) is the fourth route, which is not signed off.
+- tests/views compares the Liberty views with the routed block's own timing: it fails on 10 of 82 arcs at each corner, the output arcs of `rg_ack`, `rg_rdata[15]`, `rg_rdata[31]`, `scan_out[8]` and `scan_out[15]`, up to 16.2 ps at SS and 6.7 ps at FF against 3 ps. Their pins face the scrub SRAMs on the west edge, so their output buffers stand beyond the macro, up to 26 um from the pin, and the view counts that wire twice. The input arcs agree within 0.01 ps. Moving those pins off the macros' edge was not tried (runs/route_fifth.rst).
 - In a trial placement (RTL 6b52c7b) the tree builder left one clock gate's clock pin unconnected,
   without a warning, where it had moved two gates 1 dbu apart. The scan restitching stops on the
   unclocked registers, but the flow does not repair such a gate.
-- The SLVT share is 27.4% of 119,684 cells against 28%, so little room is left for more swaps.
-- Detailed routing needs up to 46.0 GB and the slew ECO's router up to 46.3 GB, so no other large
+- The SLVT share is 27.4% of 119,686 cells against 28%, so little room is left for more swaps.
+- Detailed routing needs up to 46.0 GB and the slew ECO's router up to 47.8 GB, so no other large
   job can run beside them on this machine.
+- The slew ECO stage routes the whole block again along the kept guides (1 h 15 min of its
+  1 h 25 min), because the router cannot route only the changed nets beside the kept wires: with
+  them kept it stopped after 69 minutes with DRT-1231 on an untouched scan input
+  (runs/route_fifth.rst). An ECO route that touches only the changed nets is still missing.
+- The two slew misses come from the global route's estimate of long M3 wires in the column along
+  the west edge, which read 221 ps where the routed wire gave 368 ps. The flow repairs them after
+  routing; nothing before routing looks for such wires.
+- Hold at FF is met by 0.08 ps on sign-off's timing and the footprint ECO stage's, on one path
+  (`datapath/data_codeword[1].r1_half[235]` to `r2_half[235]`, whose capture clock arrives 60 ps
+  after its launch clock), after its capture register was swapped to SLVT.
 - Setup lost 27 ps from global route to detailed route on the fourth route (3.6 ps on the third),
-  and the ECO stage's 39 swaps brought it back. The cause of the larger loss was not traced.
+  and routing again in the slew ECO gave -23.3 ps; the footprint ECO stage's 29 swaps brought it
+  back. The cause of the loss was not traced.
 - flow/scan_stitch.tcl and flow/scan_reorder.tcl each hold a copy of the net-driver walk, and
   the corner loading is repeated in the tree, global route, ECO, slew ECO and final stages.
   Sharing them would change every stage's inputs and rebuild the block, so it was left for the
@@ -149,7 +150,14 @@ Icarus Verilog and Python 3.11. No package is installed from a registry.
 - pr_valid and sw_valid are offered at most every other cycle (the ready inputs are captured
   before use), so one request can leave every four cycles on each port.
 
-## Closed in this release
+## Closed after release 1.0
+
+- Electrical: the slew ECO stage buffers the two D pins of `datapath/data_codeword[0].r2_half`
+  that the fourth route left at 350.7 and 346.2 ps against the 320 ps transition, and the whole
+  sign-off run passes with no pin over at SS, TT or FF (runs/route_fifth.rst). The footprint ECO
+  stage gained a hold round of threshold-voltage swaps.
+
+## Closed in release 1.0
 
 - The RTL holds the registers that synthesis keeps, and sign-off's rtl check passes on the
   synthesized, scan-swap and final databases (runs/rtl_correspondence.rst, review finding R2).
