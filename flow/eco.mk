@@ -11,10 +11,10 @@ flow-eco: $(FLOW_RESULTS)/5_4_eco.odb
 $(FLOW_STAMPS)/eco_slew.sha1: $(FLOW_RESULTS)/5_2_detail_route.odb flow/eco_slew.tcl flow/load.tcl constraints/isernia_ecc_func.sdc
 
 $(FLOW_RESULTS)/5_3_eco_slew.odb: $(FLOW_STAMPS)/eco_slew.sha1
-	$(call FLOW_STAGE,eco_slew)
+	$(call FLOW_STAGE_ROUTE,eco_slew)
 
 # Threshold-voltage swaps for setup and slew on the slew ECO's wires, which keep every wire
 $(FLOW_STAMPS)/eco.sha1: $(FLOW_RESULTS)/5_3_eco_slew.odb flow/eco.tcl flow/load.tcl constraints/isernia_ecc_func.sdc
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.sha1
-	$(call FLOW_STAGE,eco)
+	$(call FLOW_STAGE_ROUTE,eco)

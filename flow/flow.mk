@@ -2,14 +2,25 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(CURDIR)/build/flow
-FLOW_CORES ?= 8
+
+# Thread counts of the stages
+# The router's and the repairs' results depend on the thread count, so each stage's count is pinned
+# here at the counts that built the released database: 8 threads from synthesis through global
+# route, 12 for detailed routing, the slew ECO, the footprint ECO, the final stage and the GDS.
+# 'override' keeps a count on make's command line from changing them.
+override FLOW_CORES_PLACE = 8
+override FLOW_CORES_ROUTE = 12
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/isernia_ecc/base
 
 # DFFHQx4 has no scan twin, and the platform's own list is replaced on the command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk QT_QPA_PLATFORM=offscreen \
-  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) "DONT_USE_CELLS=$(FLOW_DONT_USE)"
+FLOW_MAKE_CORES = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk QT_QPA_PLATFORM=offscreen \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(1) "DONT_USE_CELLS=$(FLOW_DONT_USE)"
+FLOW_MAKE = $(call FLOW_MAKE_CORES,$(FLOW_CORES_PLACE))
+FLOW_MAKE_ROUTE = $(call FLOW_MAKE_CORES,$(FLOW_CORES_ROUTE))
+# A stage of the project's own at the placement count, and one at the routing count
 FLOW_STAGE = $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) run
+FLOW_STAGE_ROUTE = $(FLOW_MAKE_ROUTE) RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) run
 
 .PHONY: flow-synth flow-floorplan flow-pdn flow-global-place flow-place flow-ir-grid flow-check flow-early flow-power-sources flow-image
 

@@ -19,14 +19,14 @@ $(FLOW_RESULTS)/5_1_global_route.odb: $(FLOW_STAMPS)/global_route.sha1
 	$(call FLOW_STAGE,global_route)
 
 $(FLOW_RESULTS)/5_2_detail_route.odb: $(FLOW_STAMPS)/detail_route.sha1
-	$(call FLOW_STAGE,detail_route)
+	$(call FLOW_STAGE_ROUTE,detail_route)
 
 # final.tcl writes the database, DEF and netlist
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha1
-	$(call FLOW_STAGE,final)
+	$(call FLOW_STAGE_ROUTE,final)
 
 # Stream the final DEF with the flow's KLayout merge
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
-	$(FLOW_MAKE) do-gds
+	$(FLOW_MAKE_ROUTE) do-gds
 
 include flow/eco.mk
