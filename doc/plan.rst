@@ -599,11 +599,11 @@ those of the floorplan in runs/, second placement.
      - R0
      - west
    * - mark tables
-     - side by side just below the notch's south edge, next to the inner corner, with a 6 um
-       channel between their halos
-     - x = 142.236 and 162.594, y = 56.496
-     - R0
-     - west
+     - side by side just below the notch's south edge, next to the inner corner, their halos
+       abutting
+     - x = 142.236 and 156.600, y = 56.496
+     - R0, MY
+     - west, east
 
 ::
 
@@ -625,6 +625,24 @@ those of the floorplan in runs/, second placement.
 The solvers sit north of the centre of the west half, between the erasure logic and the
 output. The syndrome band is about 25 um high along the whole south edge. The west edge
 carries ``rg_*``, the clocks, the resets and the scan ports.
+
+The first mark table faces west, towards the hint pins and the datapath at the inner corner, and
+the second faces east, towards its own subchannel's logic. With both facing west, the second
+table's inputs needed a channel between the tables for their hold buffers, and the tree then put
+the gated clocks' root buffers there as well. That channel gave the block's worst IR drop
+(14.2 mV on VSS at 1.25 times the workload's power, runs/, fifth route), so the tables now abut
+and no cell stands between them.
+
+The scrub SRAMs stand 3 um from the west edge, so a pin in their shadow (28.87 to 158.47 um) has
+no row beside it, and its buffer stands beyond the macro. An output's view then counts that wire
+twice, once as the pin's load and once in the block's own delay. The floorplan stage therefore
+finds the edge's clear spans from the macros and their halos and places the pins there. Scan
+chains 0 to 7 go below the SRAMs. The register port with ``reg_clk`` and ``reg_rst_n``, and chains
+8 to 15, go above them, and the placer puts the register port's registers beside those pins. A channel of rows between the
+SRAMs and the edge would also give the pins their buffers, but it takes free area from a frozen
+outline to serve interfaces that have 4 ns. ``core_clk``, ``core_rst_n`` and ``scan_en`` stay at
+mid height. They are inputs, so the wire from the pin is part of the block's timing and of its
+view alike.
 
 Pins per edge and layer
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -665,7 +683,7 @@ The spacings follow from the current outline (runs/, second placement).
      - M6
      - ``rg_*``, ``scan_*``, clocks, resets
      - 120
-     - 0.41 um or more
+     - 0.40 um or more, outside the scrub SRAMs' shadow but for the core clock group
 
 The east edge and the notch's vertical edge carry no pins. Signals route on M1 to M7, and M8
 and M9 carry power only.

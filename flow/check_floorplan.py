@@ -96,11 +96,16 @@ rules = {
     "fakeram7_64x256": "MY", "fakeram7_64x28": "MY",
     "fakeram7_128x64": "R0", "fakeram7_256x32": "R0",
 }
+mark_tables = sorted((inst for inst in macros if inst.getMaster().getName() == "fakeram7_256x32"),
+                     key=lambda inst: inst.getBBox().xMin())
 for inst in macros:
     name = inst.getName()
     master = inst.getMaster().getName()
     box = rect(inst.getBBox())
     orient = inst.getOrient()
+    expected = rules.get(master)
+    if inst in mark_tables[1:]:
+        expected = "MY"
     legal = (inst.getPlacementStatus() in ("FIRM", "LOCKED")
              and box.xMin() >= margin and box.yMin() >= margin
              and box.xMax() <= width - margin and box.yMax() <= height - margin
@@ -113,7 +118,7 @@ for inst in macros:
         place_ok = box.xMax() >= corner_x - margin - halo - dbu and box.xMax() <= corner_x and box.yMin() >= corner_y - margin
     else:
         place_ok = box.xMin() >= corner_x and box.yMax() >= corner_y - margin - halo - dbu and box.yMax() <= corner_y
-    report(f"macro {name} orientation and place", orient == rules.get(master) and place_ok, f"{orient}")
+    report(f"macro {name} orientation and place", orient == expected and place_ok, f"{orient}")
 for index, first in enumerate(macros):
     outer = rect(first.getBBox())
     grown = Box(outer.xMin() - 2 * halo, outer.yMin() - 2 * halo, outer.xMax() + 2 * halo, outer.yMax() + 2 * halo)
@@ -180,6 +185,43 @@ for bterm in block.getBTerms():
     else:
         wrong.append(f"{name} has no rule")
 report("pin sides and layers", not wrong, "; ".join(wrong[:5]))
+# Output pins clear of macro shadows
+# A macro whose halo lies within 5 um of an edge leaves no row for a buffer at the pins it faces.
+reach = int(5.0 * dbu)
+halo_boxes = [Box(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)
+              for box in (rect(inst.getBBox()) for inst in macros)]
+
+
+def shadow_of(box, side):
+    middle_x = (box.xMin() + box.xMax()) / 2
+    middle_y = (box.yMin() + box.yMax()) / 2
+    for inst, zone in zip(macros, halo_boxes):
+        if side == "west":
+            near = zone.xMin() - margin < reach and zone.yMin() <= middle_y <= zone.yMax()
+        elif side == "south":
+            near = zone.yMin() - margin < reach and zone.xMin() <= middle_x <= zone.xMax()
+        elif side == "north":
+            near = height - margin - zone.yMax() < reach and zone.xMin() <= middle_x <= zone.xMax()
+        else:
+            near = corner_y - margin - zone.yMax() < reach and zone.xMin() <= middle_x <= zone.xMax()
+        if near:
+            return inst.getName()
+    return None
+
+
+shadowed = []
+for bterm in block.getBTerms():
+    name = bterm.getName()
+    if name not in positions or bterm.getIoType() != "OUTPUT":
+        continue
+    box = positions[name]
+    side = ("south" if box.yMin() == 0 else "north" if box.yMax() == height else "west" if box.xMin() == 0
+            else "notch")
+    macro = shadow_of(box, side)
+    if macro:
+        shadowed.append(f"{name} at ({box.xMin() / dbu:.2f}, {box.yMin() / dbu:.2f}) behind {macro}")
+report("output pins clear of macro shadows", not shadowed,
+       f"{len(shadowed)} in a shadow" + (f", first {shadowed[0]}" if shadowed else ""))
 clock_y = (positions["core_clk"].yMin() + positions["core_clk"].yMax()) / 2
 report("core_clk at mid height", abs(clock_y - corner_y) <= 2 * dbu, f"y {clock_y / dbu:.3f}")
 for bus, count in (("rr_data", 640), ("cl_data", 512)):

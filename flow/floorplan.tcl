@@ -100,14 +100,16 @@ foreach name [macros_of fakeram7_128x64] {
   set counter_y [expr {$counter_y + 21.6 + 2 * $halo}]
 }
 
-# Place mark tables under the notch edge, pins facing the inner corner
-# Both face west, so a 6 um channel beyond their halos is left for the second table's hold buffers.
-set mark_x [expr {$corner_x + 4.0}]
+# Place mark tables under the notch edge, pins facing their own logic
+# The first table faces west towards the inner corner and the second east, so their halos abut
+# and no channel is left between them. With both facing west, the channel between them held the
+# second table's hold buffers and the gated clocks' root buffers, and gave the block's worst drop.
+lassign [macros_of fakeram7_256x32] west_table east_table
+set mark_x [snap [expr {$corner_x + 4.0}] 0.054]
 set mark_y [snap [expr {$notch_bottom - $halo - 42.0}] 0.048]
-foreach name [macros_of fakeram7_256x32] {
-  place_macro -macro_name $name -location [list [snap $mark_x 0.054] $mark_y] -orientation R0
-  set mark_x [expr {$mark_x + 8.36 + 2 * $halo + 6.0}]
-}
+place_macro -macro_name $west_table -location [list $mark_x $mark_y] -orientation R0
+set mark_x [expr {$mark_x + 0.054 * ceil((8.36 + 2 * $halo) / 0.054)}]
+place_macro -macro_name $east_table -location [list $mark_x $mark_y] -orientation MY
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
@@ -180,22 +182,66 @@ place_pin_line $line_out M5 north [expr {$margin + 1.0}] [expr {$notch_left - 1.
 set hint [port_list mh_valid mh_tag* mh_sub mh_rank* mh_bank* mh_row_region*]
 place_pin_line $hint M5 notch [expr {$corner_x + 1.0}] [expr {$corner_x + 1.0 + 0.384 * [llength $hint]}]
 
-# West edge: scan chains around the clocks, resets and register port
-set lower_chains {}
-set upper_chains {}
-for {set chain 0} {$chain < 15} {incr chain} {
-  if {$chain < 9} {
-    lappend lower_chains scan_in\[$chain\] scan_out\[$chain\]
-  } else {
-    lappend upper_chains scan_in\[$chain\] scan_out\[$chain\]
+# Find the spans of the west edge that no macro shadows
+# A macro whose halo comes within 5 um of the core's west edge leaves no row between the edge and
+# the macro, so a pin there gets its buffer beyond the macro. Output pins then carry that wire in
+# their timing view as well as in the block's own timing, and the views disagree with the block.
+proc west_clear_spans {reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set shadows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] / double($dbu) - $::halo - $::margin < $reach} {
+      lappend shadows [list [expr {[$box yMin] / double($dbu) - $::halo}] [expr {[$box yMax] / double($dbu) + $::halo}]]
+    }
   }
+  set spans {}
+  set from $::margin
+  foreach shadow [lsort -real -index 0 $shadows] {
+    lassign $shadow low high
+    if {$low > $from} {
+      lappend spans [list $from $low]
+    }
+    set from [expr {max($from, $high)}]
+  }
+  if {$from < $::core_top} {
+    lappend spans [list $from $::core_top]
+  }
+  return $spans
 }
-place_pin_line $lower_chains M6 west [expr {0.03 * $die_height}] [expr {0.45 * $die_height}]
+set west_spans [west_clear_spans 5.0]
+if {[llength $west_spans] != 2} {
+  error "expected two clear spans on the west edge, found $west_spans"
+}
+lassign $west_spans lower_span upper_span
+puts "West edge clear of macros: [format {%.2f to %.2f and %.2f to %.2f um} {*}$lower_span {*}$upper_span]"
+
+# Place scan chains 0 to 7 below the scrub macros
+set lower_chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend lower_chains scan_in\[$chain\] scan_out\[$chain\]
+}
+lassign $lower_span low high
+place_pin_line $lower_chains M6 west [expr {$low + 1.0}] [expr {$high - 1.0}]
+
+# Keep the core clock group at mid height
+# These are inputs, so the wire from the pin to the first cell is part of the block's own timing
+# and of its view alike, and core_clk enters at mid height as the plan places it.
 place_pin_line {scan_en core_rst_n} M6 west [expr {$corner_y - 3.0}] [expr {$corner_y - 1.5}]
 place_pin_line {core_clk} M6 west $corner_y $corner_y
-place_pin_line {reg_rst_n reg_clk} M6 west [expr {$corner_y + 1.5}] [expr {$corner_y + 3.0}]
-set register_port [port_list rg_req rg_write rg_addr* rg_wdata* rg_ack rg_rdata* scan_in\\\[15\\\] scan_out\\\[15\\\]]
-place_pin_line $register_port M6 west [expr {0.55 * $die_height}] [expr {0.72 * $die_height}]
-place_pin_line $upper_chains M6 west [expr {0.75 * $die_height}] [expr {0.97 * $die_height}]
+
+# Place the register port, its clock and chains 8 to 15 above the scrub macros
+set register_port [port_list reg_rst_n reg_clk rg_req rg_write rg_addr* rg_wdata* rg_ack rg_rdata*]
+set upper_chains {}
+for {set chain 8} {$chain < 16} {incr chain} {
+  lappend upper_chains scan_in\[$chain\] scan_out\[$chain\]
+}
+lassign $upper_span low high
+set split [expr {$low + 1.0 + 0.4 * ([llength $register_port] - 1)}]
+place_pin_line $register_port M6 west [expr {$low + 1.0}] $split
+place_pin_line $upper_chains M6 west [expr {$split + 1.0}] [expr {$high - 1.0}]
 
 save_stage 2_2_floorplan.odb
