@@ -178,12 +178,11 @@ foreach inst [slew_drivers] {
   }
 }
 
-# Swap cells of each failing hold path to another threshold voltage
-# On the fifth route one functional path missed hold by 0.07 ps at FF after the slew ECO had routed
-# the block again. Each candidate is a logic cell of the path (to a slower voltage) or its capture
-# register (to either other voltage, whose hold time and clock pin differ); a swap is kept only
-# if the worst hold slack over both corners improves and the worst setup slack does not fall
-# below zero or below what it was. Hold is judged with scan_en free, as the shift mode's hold is.
+# Swap logic cells of each failing hold path to a slower threshold voltage
+# Each candidate is a logic cell of the path. Registers keep their voltage, because global route
+# repairs hold with a 20 ps margin and a swapped register costs leakage and SLVT share. A swap is
+# kept only if the worst hold slack over both corners improves and the worst setup slack does not
+# fall below zero or below what it was. Hold is judged with scan_en free, as the shift mode's is.
 proc failing_hold_candidates {} {
   utl::teeStringBegin
   report_checks -path_delay min -slack_max 0 -group_path_count 20 -endpoint_path_count 1 -format full
@@ -191,13 +190,7 @@ proc failing_hold_candidates {} {
   set candidates {}
   foreach {match name pin cell} [regexp -all -inline -line {\s(\S+)/(\w+) \((\w+)\)$} $report] {
     set name [string map {\\ {}} $name]
-    if {[regexp {^(SDF|DFF)} $cell]} {
-      if {$pin eq "D" || $pin eq "SI" || $pin eq "SE"} {
-        foreach vt {L SL} {
-          dict set candidates [list $name $vt] 1
-        }
-      }
-    } elseif {![regexp {^(ICG|fakeram)} $cell]} {
+    if {![regexp {^(SDF|DFF|ICG|fakeram)} $cell]} {
       foreach vt {L R} {
         dict set candidates [list $name $vt] 1
       }

@@ -225,9 +225,14 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_3_antennas.log
 save_stage 5_3_eco_slew.odb
 
 # Time the repaired block on its extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_eco_slew.spef
+# With no net over the limit, the database is the detailed route's, so its parasitics are copied.
+if {[dict size $loads]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_3_eco_slew.spef
+} else {
+  file copy -force $routed_spef $::env(RESULTS_DIR)/5_3_eco_slew.spef
+}
 read_corners $::env(RESULTS_DIR)/5_3_eco_slew.spef
 set_propagated_clock [all_clocks]
 source $::env(SDC_FILE)
