@@ -2,6 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(CURDIR)/build/flow
+PYTHON ?= python3
 
 # Thread counts of the stages
 # The router's and the repairs' results depend on the thread count, so each stage's count is pinned
@@ -19,8 +20,10 @@ FLOW_MAKE_CORES = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(C
 FLOW_MAKE = $(call FLOW_MAKE_CORES,$(FLOW_CORES_PLACE))
 FLOW_MAKE_ROUTE = $(call FLOW_MAKE_CORES,$(FLOW_CORES_ROUTE))
 # A stage of the project's own at the placement count, and one at the routing count
-FLOW_STAGE = $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) run
-FLOW_STAGE_ROUTE = $(FLOW_MAKE_ROUTE) RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) run
+# Each stage's peak memory, that of its largest process, is added to stage_memory.log.
+FLOW_TIME = /usr/bin/time -a -o $(FLOW_WORK)/stage_memory.log -f '$(1): %M KB peak, %e s, %P of a core'
+FLOW_STAGE = $(FLOW_TIME) $(FLOW_MAKE) RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) run
+FLOW_STAGE_ROUTE = $(FLOW_TIME) $(FLOW_MAKE_ROUTE) RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) run
 
 .PHONY: flow-synth flow-floorplan flow-pdn flow-global-place flow-place flow-ir-grid flow-check flow-early flow-power-sources flow-image
 
@@ -53,7 +56,8 @@ $(FLOW_STAMPS)/detail_place.sha1: $(FLOW_RESULTS)/3_2_scan_stitch.odb flow/detai
 
 # Synthesis by ORFS, then the project's own stages
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha1
-	$(FLOW_MAKE) synth
+	@mkdir -p $(FLOW_WORK)
+	$(call FLOW_TIME,synth) $(FLOW_MAKE) synth
 
 $(FLOW_RESULTS)/2_1_scan_swap.odb: $(FLOW_STAMPS)/scan_swap.sha1
 	$(call FLOW_STAGE,scan_swap)
@@ -96,3 +100,14 @@ flow-image: $(FLOW_RESULTS)/3_3_detail_place.odb
 
 include flow/route.mk
 include flow/views.mk
+
+# IR drop of a placed database at a routed build's instance powers, to judge the grid before routing
+IR_ODB ?= $(FLOW_RESULTS)/4_1_cts.odb
+IR_POWERS ?= $(CURDIR)/build/power/ir_powers.tsv
+IR_OUT ?= $(FLOW_WORK)/ir_placed
+.PHONY: flow-ir-placed
+flow-ir-placed: $(IR_ODB)
+	mkdir -p $(IR_OUT)
+	$(PYTHON) flow/ir_placed.py sources flow/isernia_ecc.power.toml $(IR_OUT)
+	$(FLOW_MAKE) IR_ODB=$(IR_ODB) IR_POWERS=$(IR_POWERS) IR_OUT=$(IR_OUT) RUN_SCRIPT=$(CURDIR)/flow/ir_placed.tcl RUN_LOG_NAME_STEM=ir_placed run
+	$(PYTHON) flow/ir_placed.py summary $(IR_OUT)

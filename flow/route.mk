@@ -27,6 +27,6 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha1
 
 # Stream the final DEF with the flow's KLayout merge
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
-	$(FLOW_MAKE_ROUTE) do-gds
+	$(call FLOW_TIME,gds) $(FLOW_MAKE_ROUTE) do-gds
 
 include flow/eco.mk
