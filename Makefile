@@ -6,10 +6,17 @@ export TMPDIR ?= /tmp
 SIGNOFF_CONFIG = signoff/isernia_ecc.toml
 PYTHON ?= python3
 
-.PHONY: ci test test-model test-solver test-bench test-scan-placed test-four-state-netlist signoff views
+.PHONY: ci ci-tests ci-flow test test-model test-solver test-bench test-scan-placed test-four-state-netlist signoff views
 
-# CI entry: tests, then the flow through global placement, its checks and the early sign-off
-ci: test flow-check flow-early test-scan-placed test-four-state-netlist
+# CI entry
+# The model, solver, bench and RTL four-state checks need no flow, so they run beside synthesis to
+# placement. Two job slots keep the machine at the flow's 8 threads and the bench's 4.
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-tests ci-flow
+
+ci-tests: test
+
+ci-flow: flow-check flow-early test-scan-placed test-four-state-netlist
 
 test: test-model test-solver test-bench test-four-state
 
@@ -35,7 +42,8 @@ test-scan-placed: $(FLOW_PLACED)
 
 # Four-state reset test on the synthesized netlist
 test-four-state-netlist: $(FLOW_RESULTS)/1_synth.odb
-	$(PYTHON) tests/four_state/run_four_state_test.py --netlist $(FLOW_RESULTS)/1_2_yosys.v
+	$(PYTHON) tests/four_state/run_four_state_test.py --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+	  --build $(CURDIR)/build/dft/four_state_synth
 
 
 # Whole sign-off of a clean build to GDS, with the project's own checks
