@@ -67,8 +67,9 @@ if {$excess > 0} {
 # Move the output port buffers to their pins
 # A buffer left beside its driver drives the whole wire to the pin, and the Liberty view then
 # counts that wire in the output pin's capacitance as well as in the arc, so that its outputs ran
-# up to 16.3 ps late at SS (runs/, third route). Buffers over 20 um from their pin move to the
-# nearest core point, and legalization places them beside it.
+# up to 16.3 ps late at SS (runs/, third route). Buffers over 3 um from their pin move to the
+# nearest core point, and legalization places them beside it. With 20 um, the sixth build left
+# the buffers of cl_data[0] and sw_valid 17.1 and 10.3 um away, and their arcs 4.4 and 5.2 ps late.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set micron [$block getDbUnitsPerMicron]
@@ -86,7 +87,7 @@ foreach bterm [$block getBTerms] {
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     lassign [$inst getLocation] x y
-    if {abs($x - $pin_x) + abs($y - $pin_y) < 20 * $micron} {
+    if {abs($x - $pin_x) + abs($y - $pin_y) < 3 * $micron} {
       continue
     }
     set width [[$inst getMaster] getWidth]
