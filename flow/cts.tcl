@@ -83,6 +83,58 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable -repair_clock_nets
 
+# Move registers that the tree left far from their leaf
+# The tree builder clusters sinks without regard to the notch. On the sixth build it hung the
+# cl_credit register at (135.1, 176.3) um on a leaf whose buffer the notch had pushed to
+# (176.7, 102.3) um, 117 um away, and that clock pin reached 84.3 ps of slew at TT against 60.
+# A register more than 50 um from its leaf's driver moves to the nearest leaf of the same tree.
+set micron [$block getDbUnitsPerMicron]
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] match tree]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend leaves $tree [list $net $x $y]
+      }
+    }
+  }
+}
+set moved 0
+dict for {tree drivers} $leaves {
+  foreach entry $drivers {
+    lassign $entry net driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= 50 * $micron} {
+        continue
+      }
+      set nearest $net
+      set best $distance
+      foreach candidate $drivers {
+        lassign $candidate other other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $best} {
+          set nearest $other
+          set best $other_distance
+        }
+      }
+      if {$nearest ne $net} {
+        $iterm disconnect
+        $iterm connect $nearest
+        incr moved
+        puts [format "%s moved from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] [$net getName] \
+          [expr {$distance / double($micron)}] [$nearest getName] [expr {$best / double($micron)}]]
+      }
+    }
+  }
+}
+puts "$moved registers moved to a nearer leaf"
+
 # Hang each SRAM on the nearest leaf of its register tree
 foreach {iterm clock_net} $sram_clocks {
   lassign [$iterm getAvgXY] found pin_x pin_y
