@@ -177,21 +177,24 @@ layer's tracks. ``isernia_ecc_pins.csv`` gives every position, and the LEF gives
      - 139.26 to 146.56, y = 102.6
    * - west
      - M6
-     - ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[8]``, ``scan_out[8]``, south to north
-     - 6.16 to 92.37
+     - ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[7]``, ``scan_out[7]``, south to north
+     - 2.06 to 27.86
    * - west
      - M6
-     - ``scan_en``, ``core_rst_n``, ``core_clk``, ``reg_rst_n``, ``reg_clk``
-     - 99.60 to 105.62
+     - ``scan_en``, ``core_rst_n``, ``core_clk``
+     - 99.60 to 102.61
    * - west
      - M6
-     - ``rg_req``, ``rg_write``, ``rg_addr``, ``rg_wdata``, ``rg_ack``, ``rg_rdata``,
-       ``scan_in[15]``, ``scan_out[15]``
-     - 112.85 to 147.73
+     - ``reg_rst_n``, ``reg_clk``, ``rg_req``, ``rg_write``, ``rg_addr``, ``rg_wdata``,
+       ``rg_ack``, ``rg_rdata``, south to north
+     - 159.50 to 193.10
    * - west
      - M6
-     - ``scan_in[9]``, ``scan_out[9]`` to ``scan_in[14]``, ``scan_out[14]``
-     - 153.87 to 199.06
+     - ``scan_in[8]``, ``scan_out[8]`` to ``scan_in[15]``, ``scan_out[15]``
+     - 194.06 to 203.09
+
+No output pin lies beside a scrub SRAM on the west edge (28.87 to 158.47 um), so that each
+output's buffer stands at its pin. The core clock group is an input group and stays at mid height.
 
 Buses run from bit 0 upward in the direction given. The east edge and the notch's west-facing
 edge have no pins. Every input expects a driver no weaker than BUFx2_ASAP7_75t_R and every
@@ -386,9 +389,9 @@ their arcs by 10% instead of 5%, and their figures are estimates.
      - west
    * - mark tables (2)
      - fakeram7_256x32
-     - (142.24, 56.50) and (162.59, 56.50)
-     - R0
-     - west
+     - (142.24, 56.50) and (156.60, 56.50)
+     - R0 and MY
+     - west and east
 
 The GDS holds no drawn layout for them. Merge the chip's own view of each macro before DRC and
 LVS. The abstract places no obstruction of its own over them, since they lie inside the L and
