@@ -42,6 +42,7 @@ fourth build          final, signoff run      +3.6      0         +2.3   0      
 fifth route           slew ECO                -23.3     -57       -0.1   n/a       0       22,543 um2  route_fifth
 fifth route           ECO, flow's report      +2.5      0         +0.1   n/a       0       22,543 um2  route_fifth
 fifth route           final, signoff run      +2.5      0         +0.1   n/a       0       22,543 um2  route_fifth
+fifth route           release run             +2.5      0         +0.1   n/a       0       22,543 um2  route_fifth
 ====================  ======================  ========  ========  =====  ========  ======  ==========  ================
 
 The second route's final figures are sign-off's, on the extracted layout. Its DRC figure is the

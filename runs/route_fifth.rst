@@ -211,16 +211,38 @@ the built ones), size, structure, placement, crossings, design, grid, equiv, ben
 mutants, gatesim (22 of 22), lvs, rtl, drc, power, parasitics, corners, macros, constrained,
 exceptions, sdc and goals.
 
+Release run
+-----------
+
+``signoff run signoff/isernia_ecc.toml --release -j 8 --out build/signoff/release`` ran on the
+same final database and views, with nothing else changed, in 37 min 21 s at up to 12.5 GB. It
+started at commit 558486c, and commit b89c991, made while it ran, changes only the flow's
+makefiles, which the command does not read::
+
+    PASS  electrical   13 of 13 items passed, 908 s
+    PASS  slack        36 of 36 items passed, 913 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS isernia_ecc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal the recorded run's (setup +2.453 ps, hold +0.083 ps, power 72.65 mW, 1.0306e6
+um of wire), and its record check found them within 2% of runs/signoff.csv. This database is
+release 1.1.
+
+The thread counts of every stage are now pinned in ``flow/flow.mk`` at those that built this
+database: 8 from synthesis through global route, and 12 for detailed routing, both ECO stages,
+the final stage and the GDS. Before, ``make signoff`` ran every stage on 8 threads, while this
+database was routed on 12, and the router's wires are not known to be the same on both.
+
 What was not checked
 --------------------
 
-``signoff run --release`` was not run on this database. Hold at FF is met by 0.08 ps on sign-off's
+Hold at FF is met by 0.08 ps on sign-off's
 timing, on the path that the hold round repaired; no margin was asked of that round, and no
 other repair of that path (a delay cell, which needs new wires) was tried. The slew ECO stage
 routes the whole block again; an ECO route that touches only the changed nets was not found. The
 global route's estimate of long M3 wires along the west edge was not corrected, so a later build
 can again leave such pins to the slew ECO. The footprint ECO stage's own timing equalled
-sign-off's (setup +2.45 ps against +2.453, hold +0.08 against +0.083). CI was not run on this
-commit before it landed. The layout picture (route_fifth.png) is ``flow/layout_image.tcl`` on
+sign-off's (setup +2.45 ps against +2.453, hold +0.08 against +0.083). CI at commit 558486c,
+on a clean checkout, passed in 18 min 24 s. The layout picture (route_fifth.png) is ``flow/layout_image.tcl`` on
 ``6_final.odb`` with the supply nets hidden, scaled to 600 pixels with ``convert -resize 600x
 -colors 64``; the drop maps are the own check's ``ir_VDD.png`` and ``ir_VSS.png``.

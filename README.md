@@ -9,15 +9,12 @@ outline whose top-right quarter holds the channel's command scheduler.
 
 ![routed layout](runs/route_fifth.png)
 
-This is the block after release 1.0 (commit 9e9f4c2, not signed off). It is **signed off**: the
-whole `signoff run signoff/isernia_ecc.toml --record` at commit ba7ce83 ends SIGNOFF PASS, with
-29 checks passing and nothing on the pending list. No row is a `tool:` row. The
-figures below come from the fifth route (runs/route_fifth.rst): RTL 86455a5, the fourth build's
-detailed route taken by the flow of commit 5e33291 through the slew ECO stage, which buffers the
-two pins that were over the slew limit and routes the block again, and the footprint ECO stage;
-the text views were committed at ba7ce83. `signoff run --release` has not been run on this
-database. The fourth route (release 1.0's sign-off run at commit 8ec87d9) ended SIGNOFF OPEN on
-those two pins, and is superseded.
+Release 1.1 (commit RELEASE_COMMIT) is signed off: `signoff run signoff/isernia_ecc.toml --release`
+on its database ends SIGNOFF PASS, with 30 checks passing and nothing on the pending list. The
+figures below come from that database, the fifth route (runs/route_fifth.rst): RTL 86455a5, the
+fourth build's detailed route taken by the flow of commit 5e33291 through the slew ECO stage and
+the footprint ECO stage, with the text views committed at ba7ce83. Release 1.0 and its verdict
+are listed under Releases below.
 
 ## Targets
 
@@ -47,7 +44,7 @@ those two pins, and is superseded.
 | gate simulation of the final netlist | every bench run passes | 22 of 22 (synthesized and final netlists); own gate bench 33 of 33 | signoff gatesim, whole run at ba7ce83; tests/gatesim at 5e33291 |
 | four-state simulation | no control output unknown after reset | passes on the RTL and on 6_final.v | tests/four_state at 5e33291 |
 | scan shift | every chain shifts | all 16 chains pass on 6_final.odb | tests/scan at 5e33291 |
-| CI time | well inside 180 minutes | 34 min 11 s at 373d1e2, `make ci` passing, with the views and two sign-off runs beside it on the machine | .ci/run on a clean clone |
+| CI time | the specification aims at 20 minutes; a landing allows 180 | 18 min 24 s at 558486c, `make ci` passing on a quiet machine (34 min 11 s at 373d1e2 with the views and two sign-off runs beside it) | .ci/run on a clean checkout |
 
 ## Using the repository
 
@@ -74,11 +71,22 @@ through every chain, and the four-state simulation on the synthesized netlist.
 | `make -f flow/flow.mk flow-views-commit` | copies the built text views into views/ |
 | `make signoff` | the whole build to GDS, the scan shift simulation, the four-state simulation and the gate bench on the final netlist, the target report, power and IR, the views and their test, and the whole `signoff run` |
 
+Each stage runs on a pinned number of threads (flow/flow.mk), those that built release 1.1: 8
+from synthesis through global route, and 12 for detailed routing, the slew ECO and footprint ECO
+stages, the final stage and the GDS. Routing results depend on the thread count, so make's
+command line cannot change them.
+
 `make signoff` takes about six hours on this machine: synthesis to placement 25 minutes, the
 tree and global route 45 minutes, detailed routing 1 hour 40 minutes on 12 threads with up to
 46.0 GB of memory, the slew ECO stage, which routes the block again, 1 hour 25 minutes with up
 to 47.8 GB, the footprint ECO stage 7 minutes, the final stage and GDS 10 minutes, the own checks
-and views about 30 minutes, and the whole `signoff run` about 40 minutes.
+and views about 30 minutes, and the whole `signoff run` about 40 minutes. These times are a best
+case, on a machine with nothing else running. The router takes nearly all of the machine's 48 GB,
+so another job beside it slows it through memory reclaim or stops it.
+
+`make signoff` exits with failure on release 1.1, and for one reason only: tests/views fails on
+10 of its 82 arcs, the output arcs whose pins face the scrub SRAMs (see the open items below and
+the integration notes). Every other step passes, and the whole `signoff run` ends SIGNOFF PASS.
 
 The design is one flat level, so flat timing across a hierarchy does not apply: `signoff` times the
 whole block flat in every mode and corner.
@@ -110,9 +118,7 @@ Icarus Verilog and Python 3.11. No package is installed from a registry.
 
 ## Open items and known weaknesses
 
-- `signoff run --release` has not been run on the fifth route, so no release names it yet; release
-  1.0 (commit 9e9f4c2) is the fourth route, which is not signed off.
-- tests/views compares the Liberty views with the routed block's own timing: it fails on 10 of 82 arcs at each corner, the output arcs of `rg_ack`, `rg_rdata[15]`, `rg_rdata[31]`, `scan_out[8]` and `scan_out[15]`, up to 16.2 ps at SS and 6.7 ps at FF against 3 ps. Their pins face the scrub SRAMs on the west edge, so their output buffers stand beyond the macro, up to 26 um from the pin, and the view counts that wire twice. The input arcs agree within 0.01 ps. Moving those pins off the macros' edge was not tried (runs/route_fifth.rst).
+- tests/views compares the Liberty views with the routed block's own timing: it fails on 10 of 82 arcs at each corner, the output arcs of `rg_ack`, `rg_rdata[15]`, `rg_rdata[31]`, `scan_out[8]` and `scan_out[15]`, up to 16.2 ps at SS and 6.7 ps at FF against 3 ps. Their pins face the scrub SRAMs on the west edge, so their output buffers stand beyond the macro, up to 26 um from the pin, and the view counts that wire twice. The input arcs agree within 0.01 ps. Moving those pins out of the macros' shadow needs a new floorplan and a new build, so release 1.1 keeps this miss (runs/route_fifth.rst).
 - In a trial placement (RTL 6b52c7b) the tree builder left one clock gate's clock pin unconnected,
   without a warning, where it had moved two gates 1 dbu apart. The scan restitching stops on the
   unclocked registers, but the flow does not repair such a gate.
@@ -150,7 +156,17 @@ Icarus Verilog and Python 3.11. No package is installed from a registry.
 - pr_valid and sw_valid are offered at most every other cycle (the ready inputs are captured
   before use), so one request can leave every four cycles on each port.
 
-## Closed after release 1.0
+## Releases
+
+| release | commit | database | verdict of `signoff run --release` |
+|---|---|---|---|
+| 1.1 | RELEASE_COMMIT | fifth route (runs/route_fifth.rst) | SIGNOFF PASS, 30 passed, 37 min 21 s |
+| 1.0 | 9e9f4c2 | fourth route (runs/route_fourth.rst) | SIGNOFF FAIL on the electrical check (2 pins over the slew limit at SS, 1 at TT), not signed off |
+
+## Closed in release 1.1
+
+- The release run passes on the fifth route (runs/route_fifth.rst), and every stage's thread count
+  is pinned in the flow at the counts that built it.
 
 - Electrical: the slew ECO stage buffers the two D pins of `datapath/data_codeword[0].r2_half`
   that the fourth route left at 350.7 and 346.2 ps against the 320 ps transition, and the whole
