@@ -9,7 +9,7 @@ outline whose top-right quarter holds the channel's command scheduler.
 
 ![routed layout](runs/route_fifth.png)
 
-Release 1.1 (commit RELEASE_COMMIT) is signed off: `signoff run signoff/isernia_ecc.toml --release`
+Release 1.1 (commit b54c4dd) is signed off: `signoff run signoff/isernia_ecc.toml --release`
 on its database ends SIGNOFF PASS, with 30 checks passing and nothing on the pending list. The
 figures below come from that database, the fifth route (runs/route_fifth.rst): RTL 86455a5, the
 fourth build's detailed route taken by the flow of commit 5e33291 through the slew ECO stage and
@@ -160,7 +160,7 @@ Icarus Verilog and Python 3.11. No package is installed from a registry.
 
 | release | commit | database | verdict of `signoff run --release` |
 |---|---|---|---|
-| 1.1 | RELEASE_COMMIT | fifth route (runs/route_fifth.rst) | SIGNOFF PASS, 30 passed, 37 min 21 s |
+| 1.1 | b54c4dd | fifth route (runs/route_fifth.rst) | SIGNOFF PASS, 30 passed, 37 min 21 s |
 | 1.0 | 9e9f4c2 | fourth route (runs/route_fourth.rst) | SIGNOFF FAIL on the electrical check (2 pins over the slew limit at SS, 1 at TT), not signed off |
 
 ## Closed in release 1.1
