@@ -9,6 +9,11 @@ from the block and what the block needs from the chip. The ports and their rules
 route, built by the flow of commit 5e33291 on RTL 86455a5 (runs/route_fifth.rst). Its release
 run (``signoff run --release``) ends SIGNOFF PASS. The README names the release's commit.
 
+The views committed in ``views/`` and the pin and macro tables below come from the sixth build
+(runs/build_sixth.rst), which moved the west edge's pins and turned the second mark table. That
+build is not signed off, so take release 1.1's views and notes from its commit when you
+integrate a signed-off block.
+
 Views
 -----
 
@@ -17,7 +22,7 @@ writes every view to ``build/flow/views``. ``make -f flow/flow.mk flow-views`` w
 a finished database alone and stops when a file of it is missing. The small text views are also committed in ``views/``, each with a first comment line that
 names the command that wrote it, and sign-off's rebuilt check proves them equal to the built
 ones. ``make -f flow/flow.mk flow-views-commit`` copies a fresh build into ``views/``. The committed
-views come from the final database of the fifth route.
+views come from the final database of the sixth build.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +450,9 @@ Known limits
 
   tests/views samples 30 of the ports. 42 outputs have their pins in a scrub SRAM's shadow
   (``rg_ack``, every ``rg_rdata`` bit, and ``scan_out`` of chains 2 to 9 and 15). Those that
-  it does not sample were not compared and may be late by similar amounts.
+  it does not sample were not compared and may be late by similar amounts. In the sixth build's
+  views no output pin lies in a shadow and these arcs agree within 3 ps, but ``cl_data[0]`` and
+  ``sw_valid`` are late at SS by 4.4 and 5.2 ps, and every arc agrees within 3 ps at FF.
 * Each output arc carries the late clock-to-output delay only. The block's early arrival is
   up to 18.4 ps earlier at FF in the sampled ports, so hold into the chip's registers from a block
   output is optimistic when you time it from the model. Time those paths with the netlist and

@@ -43,6 +43,12 @@ fifth route           slew ECO                -23.3     -57       -0.1   n/a    
 fifth route           ECO, flow's report      +2.5      0         +0.1   n/a       0       22,543 um2  route_fifth
 fifth route           final, signoff run      +2.5      0         +0.1   n/a       0       22,543 um2  route_fifth
 fifth route           release run             +2.5      0         +0.1   n/a       0       22,543 um2  route_fifth
+sixth build           detailed placement      -2.5      -3        n/a    n/a       n/a     21,118 um2  build_sixth
+sixth build           clock tree              -5.1      -19       -0.2   n/a       n/a     22,464 um2  build_sixth
+sixth build           global route            +10.2     0         +16.0  0         n/a     22,684 um2  build_sixth
+sixth build           detailed route          -9.3      -9        +4.6   0         0       22,684 um2  build_sixth
+sixth build           ECO, flow's report      +2.6      0         +4.6   0         0       22,684 um2  build_sixth
+sixth build           final, signoff run      +2.6      0         +2.9   0         0       22,684 um2  build_sixth
 ====================  ======================  ========  ========  =====  ========  ======  ==========  ================
 
 The second route's final figures are sign-off's, on the extracted layout. Its DRC figure is the
@@ -50,7 +56,8 @@ router's count, and signoff's drc passed on the GDS. Synthesis slack has no wire
 macros, and n/m marks a figure that was not measured. The grid-only IR run on the current outline
 dropped 1.38% on VDD and 1.63% on VSS, against 2.4%. The second route's RTL is commit 6ddf0f9, the third build's a9c5e5e and the fourth build's 86455a5. The fifth route is the fourth build's detailed route through the slew ECO, which routes the
 block again, and the footprint ECO; its slew ECO figures are that stage's own timing on its
-extracted wires. The third build's
+extracted wires. The sixth build's detailed-route figures are the slew ECO stage's
+own timing on the extracted wires, and its sign-off run failed on clock slew at TT only. The third build's
 detailed-route figures are the ECO stage's own timing on the extracted wires, before its repair.
 Its chains by clock leaf are compared in scan_reorder, its reset registers in
 reset_distribution, and the gate simulation and RTL comparison in simulation_mismatch, with the

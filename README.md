@@ -16,6 +16,15 @@ fourth build's detailed route taken by the flow of commit 5e33291 through the sl
 the footprint ECO stage, with the text views committed at ba7ce83. Release 1.0 and its verdict
 are listed under Releases below.
 
+The flow has moved on since release 1.1, and the views in views/ now come from its sixth build
+(runs/build_sixth.rst), which is **not signed off**. Its pins stand clear of the scrub SRAMs, the
+mark tables abut, and long runs are buffered at global route, so that no pin was over the slew
+limit after routing and the slew ECO stage routed nothing. Its whole sign-off run at commit
+6e2c3da ends SIGNOFF FAIL on one check: clock slew at TT, 84.3 ps against 60 on 2 of 17,313 clock
+pins, where the tree hung the `cl_credit` register on a leaf 117 um away. The fix for that, and
+one for two output arcs that tests/views still finds late, are in the flow but not yet routed.
+Release 1.1's own views and notes are those of commit b54c4dd (tag v1.1).
+
 ## Targets
 
 | target | limit | measured | run, commit |
@@ -44,7 +53,7 @@ are listed under Releases below.
 | gate simulation of the final netlist | every bench run passes | 22 of 22 (synthesized and final netlists); own gate bench 33 of 33 | signoff gatesim, whole run at ba7ce83; tests/gatesim at 5e33291 |
 | four-state simulation | no control output unknown after reset | passes on the RTL and on 6_final.v | tests/four_state at 5e33291 |
 | scan shift | every chain shifts | all 16 chains pass on 6_final.odb | tests/scan at 5e33291 |
-| CI time | the specification aims at 20 minutes; a landing allows 180 | 18 min 24 s at 558486c, `make ci` passing on a quiet machine (34 min 11 s at 373d1e2 with the views and two sign-off runs beside it) | .ci/run on a clean checkout |
+| CI time | the specification aims at 20 minutes; a landing allows 180 | 18 min 24 s at 558486c, `make ci` passing on a quiet machine; 14 min 6 s at 7e7ff7a, with the checks that need no flow beside synthesis to placement and an ECO stage running beside CI | .ci/run on a clean checkout |
 
 ## Using the repository
 
@@ -53,16 +62,17 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's unit tests, the solver's unit test, the sign-off command's lock, design,
-bench, coverage and mutant checks, the four-state reset simulation on the RTL, the flow through
-synthesis, floorplan, power grid, global placement, scan stitching and detailed placement, the
-floorplan and scan check, `signoff run --early` on the placed database, the scan shift simulation
-through every chain, and the four-state simulation on the synthesized netlist.
+bench, coverage and mutant checks and the four-state reset simulation on the RTL, and beside them
+the flow through synthesis, floorplan, power grid, global placement, scan stitching and detailed
+placement, the floorplan and scan check, `signoff run --early` on the placed database, the scan
+shift simulation through every chain, and the four-state simulation on the synthesized netlist.
 
 | command | what it does |
 |---|---|
 | `make test` | model, solver and bench checks only |
 | `make -f flow/flow.mk flow-place` | synthesis to detailed placement under build/flow |
 | `make -f flow/flow.mk flow-ir-grid` | the grid-only IR run |
+| `make -f flow/flow.mk flow-ir-placed` | the static drop of a placed or globally routed database (IR_ODB, by default the tree stage's) at a routed build's instance powers (IR_POWERS) |
 | `make -f flow/flow.mk flow-final` | clock tree, routing, the slew ECO and footprint ECO stages, fill, the final database and the GDS |
 | `make -f flow/flow.mk flow-eco-slew` | the detailed route and the slew ECO stage alone (flow/eco_slew.tcl) |
 | `make -f flow/flow.mk flow-targets` | the project's own target report on the final database: utilization, SLVT share, and skew and insertion delay at the port registers, one corner a session |
@@ -78,9 +88,11 @@ command line cannot change them.
 
 `make signoff` takes about six hours on this machine: synthesis to placement 25 minutes, the
 tree and global route 45 minutes, detailed routing 1 hour 40 minutes on 12 threads with up to
-46.0 GB of memory, the slew ECO stage, which routes the block again, 1 hour 25 minutes with up
-to 47.8 GB, the footprint ECO stage 7 minutes, the final stage and GDS 10 minutes, the own checks
-and views about 30 minutes, and the whole `signoff run` about 40 minutes. These times are a best
+46.0 GB of memory (1 hour 2 minutes on the sixth build, with nothing beside it), the slew ECO
+stage 4 minutes when no pin is over the slew limit, or 1 hour 25 minutes with up to 47.8 GB when
+it must route the block again (fifth route), the footprint ECO stage 7 minutes, the final stage and GDS 10 minutes, the own checks
+and views about 30 minutes, and the whole `signoff run` about 40 minutes. Each stage's peak
+memory and time are added to build/flow/stage_memory.log. These times are a best
 case, on a machine with nothing else running. The router takes nearly all of the machine's 48 GB,
 so another job beside it slows it through memory reclaim or stops it.
 
@@ -118,24 +130,40 @@ Icarus Verilog and Python 3.11. No package is installed from a registry.
 
 ## Open items and known weaknesses
 
-- tests/views compares the Liberty views with the routed block's own timing: it fails on 10 of 82 arcs at each corner, the output arcs of `rg_ack`, `rg_rdata[15]`, `rg_rdata[31]`, `scan_out[8]` and `scan_out[15]`, up to 16.2 ps at SS and 6.7 ps at FF against 3 ps. Their pins face the scrub SRAMs on the west edge, so their output buffers stand beyond the macro, up to 26 um from the pin, and the view counts that wire twice. The input arcs agree within 0.01 ps. Moving those pins out of the macros' shadow needs a new floorplan and a new build, so release 1.1 keeps this miss (runs/route_fifth.rst).
+- tests/views compares the Liberty views with the routed block's own timing. On release 1.1 it
+  fails on 10 of 82 arcs at each corner, the output arcs of `rg_ack`, `rg_rdata[15]`,
+  `rg_rdata[31]`, `scan_out[8]` and `scan_out[15]`, up to 16.2 ps at SS and 6.7 ps at FF against
+  3 ps, because their pins face the scrub SRAMs (runs/route_fifth.rst). The sixth build moved
+  every output pin out of the SRAMs' shadow, and those arcs pass. It still fails on 4 arcs at SS
+  (`cl_data[0]` +4.4 ps, `sw_valid` +5.2 ps), whose buffers placement left 17 and 10 um from
+  their pins. The detailed placement stage now moves every output buffer more than 3 um from its
+  pin, which is not yet routed.
+- Clock slew at TT fails on the sixth build (84.3 ps on 2 pins), on a register that the tree
+  builder hung on a leaf 117 um away across the notch's corner. The flow's own reports time the
+  clock pins at SS and FF only. The tree stage now moves such registers to their nearest leaf,
+  which is judged at the tree stage only (runs/build_sixth.rst).
 - In a trial placement (RTL 6b52c7b) the tree builder left one clock gate's clock pin unconnected,
   without a warning, where it had moved two gates 1 dbu apart. The scan restitching stops on the
   unclocked registers, but the flow does not repair such a gate.
-- The SLVT share is 27.4% of 119,686 cells against 28%, so little room is left for more swaps.
-- Detailed routing needs up to 46.0 GB and the slew ECO's router up to 47.8 GB, so no other large
-  job can run beside them on this machine.
-- The slew ECO stage routes the whole block again along the kept guides (1 h 15 min of its
-  1 h 25 min), because the router cannot route only the changed nets beside the kept wires: with
-  them kept it stopped after 69 minutes with DRT-1231 on an untouched scan input
-  (runs/route_fifth.rst). An ECO route that touches only the changed nets is still missing.
-- The two slew misses come from the global route's estimate of long M3 wires in the column along
-  the west edge, which read 221 ps where the routed wire gave 368 ps. The flow repairs them after
-  routing; nothing before routing looks for such wires.
-- Hold at FF is met by 0.08 ps on sign-off's timing and the footprint ECO stage's, on one path
-  (`datapath/data_codeword[1].r1_half[235]` to `r2_half[235]`, whose capture clock arrives 60 ps
-  after its launch clock), after its capture register was swapped to SLVT.
-- Setup lost 27 ps from global route to detailed route on the fourth route (3.6 ps on the third),
+- The SLVT share is 27.4% of 119,686 cells on release 1.1 and 27.0% of 121,552 on the sixth build,
+  against 28%, so little room is left for more swaps.
+- Detailed routing needs up to 45.9 GB on 12 threads (fourth and sixth builds), of the machine's
+  48 GB, so no other large job can run beside it. Its memory grows with the routed area in the
+  first iteration and hardly with the thread count, and neither MALLOC_ARENA_MAX nor a fixed mmap
+  threshold lowered it (runs/build_sixth.rst). A setting that leaves 8 GB free was not found.
+- The slew ECO stage still routes the whole block again when it finds a pin over the slew limit,
+  because the router cannot route only the changed nets beside the kept wires: with them kept it
+  stopped after 69 minutes with DRT-1231 on an untouched scan input (runs/route_fifth.rst). On
+  the sixth build global route buffered the 11 long single-layer runs that its estimate can
+  misjudge, no pin was over after routing, and the stage copied its input.
+- Hold at FF is met by 0.08 ps on release 1.1, after the capture register of
+  `datapath/data_codeword[1].r1_half[235]` to `r2_half[235]` was swapped to SLVT. On the sixth
+  build, whose global route asks 20 ps of hold, it is met by 2.85 ps without any register swap,
+  with 10,353 hold buffers (754.8 um2) against 8,611 (627.7 um2).
+- The core clock's insertion delay grew from 411.2 to 448.0 ps at SS on the sixth build, because
+  the tree no longer passes between the abutting mark tables.
+- Setup lost 27 ps from global route to detailed route on the fourth route (3.6 ps on the third,
+  19.5 ps on the sixth build),
   and routing again in the slew ECO gave -23.3 ps; the footprint ECO stage's 29 swaps brought it
   back. The cause of the loss was not traced.
 - flow/scan_stitch.tcl and flow/scan_reorder.tcl each hold a copy of the net-driver walk, and
