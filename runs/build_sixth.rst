@@ -217,7 +217,12 @@ repair had passed that leaf. The clock tree stage now moves every register more 
 its leaf's driver to the nearest leaf of the same tree. On the sixth build's detailed placement
 with the new output-buffer rule, the tree stage moved 6 registers (``credit`` from 115.2 to
 7.4 um), and left the port registers within -15.8 to +12.8 ps at SS and -15.4 to +18.5 ps at FF.
-That build was not routed.
+Its global route read setup +10.31 ps at SS and hold +19.36 ps at FF after repair (the sixth
+build's +10.17 and +15.98 ps), with 10,174 hold buffers, the SLVT share at 27.0% and no register
+off RVT. Repair and legalization after the detailed placement moved some output buffers again:
+at global route 161 of the 1,164 output drivers stood more than 5 um from their pins, the
+farthest 7.9 um (``sw_data[100]``), against 23.8 um on the sixth build's final database. That
+build was not routed.
 
 .. list-table::
    :header-rows: 1
