@@ -142,9 +142,12 @@ limit, and treat the block's 3% as already spent.
      - 14.2 mV, 2.04%
      - (154.3, 92.3) um, the same channel, above the mark tables
 
-These are the project's own static IR check (tests/power) at 1.25 times 86.8 mW, with the
-SRAMs at 3 mW each, fed at the M9 straps under the bumps. The SRAM power rests on their
-typical-only Liberty, so the drop is an estimate. The reports are in ``ir/``.
+These are the project's own static IR check (tests/power) on release 1.1 at 1.25 times 86.8 mW,
+with the SRAMs at 3 mW each, fed at the M9 straps under the bumps. The SRAM power rests on their
+typical-only Liberty, so the drop is an estimate. The reports are in ``ir/``. On the sixth build,
+whose mark tables abut, the same check gives 9.25 mV (1.32%) on VDD and 11.60 mV (1.66%) on VSS
+at 1.25 times 87.7 mW, the worst VDD drop at (204.1, 41.3) um and the worst VSS drop in the
+south-west corner (runs/build_sixth.rst).
 
 Pins
 ----

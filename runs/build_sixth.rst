@@ -60,7 +60,8 @@ IR hot spot between the mark tables
   and hold buffers in the 6 um channel between the mark tables, which both faced west. The second
   table now faces east, towards its own logic, and the tables' halos abut, so no cell stands
   between them. Widening the channel to two strap pitches (10.8 um) was tried first: the tree then
-  put the gated clocks' root buffers at the channel's west edge, and VDD rose to 13.28 mV there.
+  put the gated clocks' root buffers at the channel's west edge, and VDD rose to 13.28 mV there
+(in a probe where 6,806 instances, mostly new buffers, still drew no power).
 
 The drops below come from ``make -f flow/flow.mk flow-ir-placed`` on each globally routed
 database, with the fifth route's instance powers from the own power check (1.25 times the
@@ -110,8 +111,8 @@ route's global route this gives exactly the routed block's 11.57 and 14.25 mV.
      - 14.25 mV, between the mark tables
      - 12.08 mV, in the south-west corner
 
-The core clock's insertion grew by 32.5 ps, because the tree no longer passes between the mark
-tables to the block's east part. The tree stage left one port register 30.1 ps from the mean at
+The core clock's insertion grew by 32.5 ps. The likely cause is that the tree no longer passes
+between the mark tables to the block's east part, which was not traced. The tree stage left one port register 30.1 ps from the mean at
 FF, against its aim of 30 ps (the limit is 44 ps).
 
 Router memory
@@ -120,8 +121,8 @@ Router memory
 The fourth build's detailed route reached 46.0 GB on 12 threads, of the machine's 48.3 GB. Its own
 report shows where: pin access ended at 1.2 GB and track assignment at 3.5 GB, and the first
 iteration then grew with its progress, to 18.5 GB at 10% and 27.6 GB at 20%, and ended at 38.1 GB.
-Two probes of that first iteration on the fourth build's global route, on 8 threads, stopped at
-10%, tested whether the memory is the allocator's rather than the router's:
+Two probes of that first iteration on the fourth build's global route, on 8 threads and beside
+other jobs, stopped at 10%, tested whether the memory is the allocator's rather than the router's:
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +140,8 @@ Two probes of that first iteration on the fourth build's global route, on 8 thre
      - 4 min 54 s
      - 17.7 GB
 
-Neither allocator setting lowered the memory, and fewer arenas made pin access three times as
-costly, so the memory is the router's own data, which grows with the routed area and hardly with
+Neither allocator setting lowered the memory, and fewer arenas took pin access three times the
+CPU time, so the memory is the router's own data, which grows with the routed area and hardly with
 the thread count. A run that asked the router for layers M2 to M7 stopped with DRT-0509, because
 ``set_routing_layers`` already sets them. The flow now records every stage's peak in
 ``stage_memory.log``.
@@ -150,7 +151,8 @@ Routing and ECO
 
 The detailed route converged in 5 iterations (28,283, 3,715, 2,265, 62 and 0 violations) in
 1 h 2 min on 12 threads, with 1,040,695 um of wire, and reached 45.9 GB in the router's own
-report (47.0 GB for the whole process), as on the fourth build. The machine had nothing else to
+report, as on the fourth build. The stage's peak in ``stage_memory.log`` (47,016,792 KB) is the
+same figure. The machine had nothing else to
 run during its first iterations, which took half the time of the fourth build's.
 
 On the detailed route's extracted wires no pin is over the slew, capacitance or fanout limit at
@@ -180,8 +182,8 @@ Own checks on the final database
 
 - power and static IR (tests/power): PASS, 87.7 mW at TT, and at 1.25 times that VDD 9.25 mV
   (1.32%) and VSS 11.60 mV (1.66%), against 11.60 mV and 14.20 mV on the fifth route. The worst
-  drop lies in the south-west corner, and none between the mark tables (ir_vdd_sixth.png,
-  ir_vss_sixth.png);
+  VSS drop lies in the south-west corner and the worst VDD drop at (204.1, 41.3) um, and neither
+  between the mark tables (ir_vdd_sixth.png, ir_vss_sixth.png);
 - views against the routed block (tests/views): FAIL on 4 of 82 arcs at SS and none at FF. The
   ten arcs of the pins that faced the scrub SRAMs now agree within 3 ps. The four that fail
   belong to ``cl_data[0]`` (+4.38 ps) and ``sw_valid`` (+5.19 ps), whose output buffers the

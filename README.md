@@ -160,8 +160,8 @@ Icarus Verilog and Python 3.11. No package is installed from a registry.
   `datapath/data_codeword[1].r1_half[235]` to `r2_half[235]` was swapped to SLVT. On the sixth
   build, whose global route asks 20 ps of hold, it is met by 2.85 ps without any register swap,
   with 10,353 hold buffers (754.8 um2) against 8,611 (627.7 um2).
-- The core clock's insertion delay grew from 411.2 to 448.0 ps at SS on the sixth build, because
-  the tree no longer passes between the abutting mark tables.
+- The core clock's insertion delay grew from 411.2 to 448.0 ps at SS on the sixth build, likely
+  because the tree no longer passes between the abutting mark tables (not traced).
 - Setup lost 27 ps from global route to detailed route on the fourth route (3.6 ps on the third,
   19.5 ps on the sixth build),
   and routing again in the slew ECO gave -23.3 ps; the footprint ECO stage's 29 swaps brought it
