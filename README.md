@@ -162,10 +162,10 @@ Icarus Verilog and Python 3.11. No package is installed from a registry.
   with 10,353 hold buffers (754.8 um2) against 8,611 (627.7 um2).
 - The core clock's insertion delay grew from 411.2 to 448.0 ps at SS on the sixth build, likely
   because the tree no longer passes between the abutting mark tables (not traced).
-- Setup lost 27 ps from global route to detailed route on the fourth route (3.6 ps on the third,
-  19.5 ps on the sixth build),
-  and routing again in the slew ECO gave -23.3 ps; the footprint ECO stage's 29 swaps brought it
-  back. The cause of the loss was not traced.
+- Setup lost 27 ps from global route to detailed route on the fourth route, 3.6 ps on the third
+  and 19.5 ps on the sixth build, and routing again in the fifth route's slew ECO gave -23.3 ps.
+  The footprint ECO stage's swaps brought it back each time (29 on the fifth route, 52 on the
+  sixth build). The cause of the loss was not traced.
 - flow/scan_stitch.tcl and flow/scan_reorder.tcl each hold a copy of the net-driver walk, and
   the corner loading is repeated in the tree, global route, ECO, slew ECO and final stages.
   Sharing them would change every stage's inputs and rebuild the block, so it was left for the
