@@ -279,7 +279,8 @@ fifth route's, and no register needed a threshold-voltage swap. The router's mem
 brought under 40 GB: no thread count or setting below 12 threads was routed through its second
 iteration, where the peak lies. The core clock's insertion grew by 32.5 ps with the mark tables
 abutting, and was not brought back. CI on a clean clone of commit 7e7ff7a passed in 14 min 6 s,
-with the sixth build's ECO and final stages running beside it. The layout picture
+with the sixth build's ECO and final stages running beside it, and on one of 63a5e9e, on a quiet
+machine, in 14 min 24 s. The layout picture
 (route_sixth.png) is ``flow/layout_image.tcl`` on ``6_final.odb`` with the supply nets hidden,
 scaled to 600 pixels with ``convert -resize 600x -colors 64``; the drop maps are the own check's
 ``ir_VDD.png`` and ``ir_VSS.png``.

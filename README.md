@@ -53,7 +53,7 @@ Release 1.1's own views and notes are those of commit b54c4dd (tag v1.1).
 | gate simulation of the final netlist | every bench run passes | 22 of 22 (synthesized and final netlists); own gate bench 33 of 33 | signoff gatesim, whole run at ba7ce83; tests/gatesim at 5e33291 |
 | four-state simulation | no control output unknown after reset | passes on the RTL and on 6_final.v | tests/four_state at 5e33291 |
 | scan shift | every chain shifts | all 16 chains pass on 6_final.odb | tests/scan at 5e33291 |
-| CI time | the specification aims at 20 minutes; a landing allows 180 | 18 min 24 s at 558486c, `make ci` passing on a quiet machine; 14 min 6 s at 7e7ff7a, with the checks that need no flow beside synthesis to placement and an ECO stage running beside CI | .ci/run on a clean checkout |
+| CI time | the specification aims at 20 minutes; a landing allows 180 | 14 min 24 s at 63a5e9e, `make ci` passing on a quiet machine, with the checks that need no flow running beside synthesis to placement (18 min 24 s at 558486c, run one after the other) | .ci/run on a clean checkout |
 
 ## Using the repository
 
