@@ -9,10 +9,12 @@ from the block and what the block needs from the chip. The ports and their rules
 route, built by the flow of commit 5e33291 on RTL 86455a5 (runs/route_fifth.rst). Its release
 run (``signoff run --release``) ends SIGNOFF PASS. The README names the release's commit.
 
-The views committed in ``views/`` and the pin and macro tables below come from the sixth build
-(runs/build_sixth.rst), which moved the west edge's pins and turned the second mark table. That
-build is not signed off, so take release 1.1's views and notes from its commit when you
-integrate a signed-off block.
+Release 1.2 supersedes these figures where they differ: its database is the seventh build
+(runs/build_seventh.rst), a clean checkout's ``make signoff``, whose release run ends SIGNOFF
+PASS. The views committed in ``views/`` are release 1.2's (commit d4d29fa). The pin and macro
+tables below come from the floorplan of the sixth and seventh builds, which moved the west edge's
+pins and turned the second mark table; figures below that name the sixth build were not
+remeasured on the seventh.
 
 Views
 -----
@@ -22,7 +24,7 @@ writes every view to ``build/flow/views``. ``make -f flow/flow.mk flow-views`` w
 a finished database alone and stops when a file of it is missing. The small text views are also committed in ``views/``, each with a first comment line that
 names the command that wrote it, and sign-off's rebuilt check proves them equal to the built
 ones. ``make -f flow/flow.mk flow-views-commit`` copies a fresh build into ``views/``. The committed
-views come from the final database of the sixth build.
+views come from the final database of the seventh build (release 1.2).
 
 .. list-table::
    :header-rows: 1

@@ -49,6 +49,9 @@ sixth build           global route            +10.2     0         +16.0  0      
 sixth build           detailed route          -9.3      -9        +4.6   0         0       22,684 um2  build_sixth
 sixth build           ECO, flow's report      +2.6      0         +4.6   0         0       22,684 um2  build_sixth
 sixth build           final, signoff run      +2.6      0         +2.9   0         0       22,684 um2  build_sixth
+seventh build         global route            +10.3     0         +19.4  0         n/a     n/m         build_seventh
+seventh build         ECO, flow's report      +2.7      0         +10.7  0         0       n/m         build_seventh
+seventh build         release run (1.2)       +2.7      0         +10.7  0         0       n/m         build_seventh
 ====================  ======================  ========  ========  =====  ========  ======  ==========  ================
 
 The second route's final figures are sign-off's, on the extracted layout. Its DRC figure is the

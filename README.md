@@ -7,23 +7,16 @@ and scrubs memory in the background through a 64-line scrub queue. The block is 
 at a 1.125 GHz core clock, with eight fakeram7 SRAM macros, full scan in 16 chains, and an L-shaped
 outline whose top-right quarter holds the channel's command scheduler.
 
-![routed layout](runs/route_fifth.png)
+![routed layout](runs/route_seventh.png)
 
-Release 1.1 (commit b54c4dd) is signed off: `signoff run signoff/isernia_ecc.toml --release`
-on its database ends SIGNOFF PASS, with 30 checks passing and nothing on the pending list. The
-figures below come from that database, the fifth route (runs/route_fifth.rst): RTL 86455a5, the
-fourth build's detailed route taken by the flow of commit 5e33291 through the slew ECO stage and
-the footprint ECO stage, with the text views committed at ba7ce83. Release 1.0 and its verdict
-are listed under Releases below.
-
-The flow has moved on since release 1.1, and the views in views/ now come from its sixth build
-(runs/build_sixth.rst), which is **not signed off**. Its pins stand clear of the scrub SRAMs, the
-mark tables abut, and long runs are buffered at global route, so that no pin was over the slew
-limit after routing and the slew ECO stage routed nothing. Its whole sign-off run at commit
-6e2c3da ends SIGNOFF FAIL on one check: clock slew at TT, 84.3 ps against 60 on 2 of 17,313 clock
-pins, where the tree hung the `cl_credit` register on a leaf 117 um away. The fix for that, and
-one for two output arcs that tests/views still finds late, are in the flow but not yet routed.
-Release 1.1's own views and notes are those of commit b54c4dd (tag v1.1).
+Release 1.2 (commit d4d29fa, tag v1.2) is signed off: `signoff run signoff/isernia_ecc.toml --release`
+on its database ends SIGNOFF PASS, with 30 checks passing and nothing on the pending list, and
+`make signoff` on it exits with success (every own check, tests/views included, passes). The
+database is the seventh build (runs/build_seventh.rst): `make signoff` on a clean clone of
+c3c8671 (RTL 86455a5) at the pinned thread counts, whose views are committed in d4d29fa. Figures
+in the table below marked "release run" come from that run at d4d29fa; those marked "own" come
+from the same build's `make signoff`. Rows that still name ba7ce83 or 5e33291 are release 1.1's
+figures and were not remeasured on the seventh build. Earlier releases are listed under Releases.
 
 ## Targets
 
@@ -34,20 +27,20 @@ Release 1.1's own views and notes are those of commit b54c4dd (tag v1.1).
 | iterative path rate | at most 12 cycles a line (8 + ceil(40 / CHIEN_POSITIONS) at 10 positions) | 12 | signoff bench (+test=failed_device), whole run at ba7ce83 |
 | retries of a random one-in-sixteen stream | under 1% of its extra-error lines | 0.6% | signoff bench (+test=random16), whole run at ba7ce83 |
 | solver iteration | one cycle | asserted in the solver, checked by tests/solver | 86455a5 |
-| setup at SS with OCV, routed and extracted, both modes | no negative slack | +2.5 ps at SS in func (shift +342 ps); fourth route +3.6 ps | signoff slack, whole run at ba7ce83 |
-| hold at SS, TT and FF, routed and extracted, both modes | no negative slack | SS +23.7 ps, TT +13.7 ps, FF +0.08 ps in both modes; fourth route FF +2.3 ps | signoff slack, whole run at ba7ce83 |
-| registers on port paths | within 5% of the period (44 ps) of the mean arrival; the tree aims at 30 ps | core_clk -21.1 to +19.5 ps at SS, -18.2 to +22.5 ps at FF; reg_clk -7.8 to +5.0 ps at SS, -4.5 to +5.9 ps at FF (fourth route: within 22.7 ps) | signoff clocks, whole run at ba7ce83; flow-targets on 6_final.odb at 5e33291 |
-| clock slew at the registers | at most 60 ps at TT | 40.7 ps at TT on the slowest of 17,313 clock pins (clocks passes 16 of 16) | signoff clocks, whole run at ba7ce83 |
-| clock insertion delay | reported | core_clk 411.2 ps at SS, 271.9 ps at FF (fourth route 411.0 and 271.6, second 439.7 and 267.4); reg_clk 166.9 and 99.8 ps | flow-targets on 6_final.odb at 5e33291 |
-| transition | at most 320 ps | no pin over at SS, TT or FF (worst 294.7 ps at SS, 286.4 ps at TT, 300.3 ps at FF); fourth route 2 pins at SS (350.7 ps) and 1 at TT (320.4 ps) over | signoff electrical, whole run at ba7ce83 |
+| setup at SS with OCV, routed and extracted, both modes | no negative slack | +2.7 ps at SS in func (shift +274 ps); release 1.1 +2.5 ps | signoff slack, release run at d4d29fa |
+| hold at SS, TT and FF, routed and extracted, both modes | no negative slack | SS +36.4 ps, TT +26.2 ps, FF +10.65 ps in both modes, no register swapped to SLVT; release 1.1 FF +0.08 ps | signoff slack, release run at d4d29fa |
+| registers on port paths | within 5% of the period (44 ps) of the mean arrival; the tree aims at 30 ps | core_clk 22.8 ps at SS, 21.2 ps at TT, 22.2 ps at FF from the mean; reg_clk within 4.5 ps | signoff clocks, release run at d4d29fa; own flow-targets |
+| clock slew at the registers | at most 60 ps at TT | 54.2 ps at TT on the slowest of 17,313 clock pins | signoff clocks, release run at d4d29fa |
+| clock insertion delay | reported | core_clk 446.4 ps at SS, 292.4 ps at FF; reg_clk 138.4 and 84.8 ps (release 1.1: 411.2 and 271.9) | own flow-targets, seventh build |
+| transition | at most 320 ps | no pin over at SS, TT or FF (worst 282.1 ps at SS, 238.5 ps at TT, 244.4 ps at FF); the slew ECO stage found no net | signoff electrical, release run at d4d29fa |
 | hold buffers | as few as the tree allows | 8,611 (627.7 um2) at global route; third route 8,477 (618.0 um2), second route 16,481 (1,201.5 um2) | runs/route_fourth.rst, runs/scan_reorder.rst |
-| SLVT share | at most 28% of cells | 27.4% of 119,686 cells | flow-targets on 6_final.odb at 5e33291 |
-| utilization | 48% of the free area at the start | 51.7% of the free area after the tree, repair and routing | flow-targets on 6_final.odb at 5e33291 |
+| SLVT share | at most 28% of cells | 27.0% of 121,352 cells | own flow-targets, seventh build |
+| utilization | 48% of the free area at the start | 52.1% of the free area after the tree, repair and routing | own flow-targets, seventh build |
 | outline | `die_area_um2` at most 56,734 (the frozen 276.48 x 205.20 um box) | 56,734 | signoff goals, whole run at ba7ce83 |
-| routing | no violation, signals on M2 to M7, M8 and M9 power only | 0 violations after 7 iterations of the slew ECO's route, 1,030,551 um of wire; signoff routing passes | signoff routing, whole run at ba7ce83; runs/route_fifth.rst |
-| DRC and LVS | no class of error beyond a stock block's | drc and lvs pass | signoff drc, lvs, whole run at ba7ce83 |
-| static IR drop per rail at 1.25 times the peak workload's power | at most 3% | sign-off: VDD 1.20%, VSS 1.55% at its workload's power (72.7 mW), against its 2.4% there; own check (tests/power): VDD 1.65%, VSS 2.04% at 1.25 x 86.8 mW | signoff ir, whole run at ba7ce83; make test-power-ir on 6_final.odb at 5e33291 |
-| power at the peak workload | reported | sign-off: 72.7 mW at TT; own check at TT: 86.8 mW (clock 15.9, sequential 16.0, combinational 30.9, SRAMs 8 x 3.0) | signoff power, whole run at ba7ce83; make test-power-ir at 5e33291 |
+| routing | no violation, signals on M2 to M7, M8 and M9 power only | 0 violations after 7 iterations, 1,040,134 um of wire; signoff routing passes | signoff routing, release run at d4d29fa; runs/build_seventh.rst |
+| DRC and LVS | no class of error beyond a stock block's | drc and lvs pass | signoff drc, lvs, release run at d4d29fa |
+| static IR drop per rail at 1.25 times the peak workload's power | at most 3% | sign-off: VDD 0.80%, VSS 1.17% at its workload's power (73.1 mW), against its 2.4% there; own check (tests/power): VDD 9.13 mV 1.30%, VSS 11.60 mV 1.66% at 1.25 x 87.7 mW | signoff ir, release run at d4d29fa; own make test-power-ir, seventh build |
+| power at the peak workload | reported | sign-off: 73.1 mW at TT; own check at TT: 87.7 mW with the SRAMs at 3 mW each | signoff power, release run at d4d29fa; own make test-power-ir, seventh build |
 | cells | the corrected planned size, 98,888 logic cells from the first synthesis at 10 Chien positions (the specification's limit is 98,000) | 98,980 cells in sign-off's count (buffers and ties aside, size passes against its 147,000); 119,686 standard cells routed; 110,419 after synthesis | signoff size, whole run at ba7ce83 |
 | RTL against the netlist | every register, output and SRAM input equal | passes on the synthesized, scan-swap and final databases (0 of 17,309 registers and 0 of 838 SRAM inputs different; 443 of 53,903 points rest on random cycles) | signoff rtl, whole run at ba7ce83; runs/rtl_correspondence.rst |
 | gate simulation of the final netlist | every bench run passes | 22 of 22 (synthesized and final netlists); own gate bench 33 of 33 | signoff gatesim, whole run at ba7ce83; tests/gatesim at 5e33291 |
@@ -88,11 +81,11 @@ command line cannot change them.
 
 `make signoff` takes about six hours on this machine: synthesis to placement 25 minutes, the
 tree and global route 45 minutes, detailed routing 1 hour 40 minutes on 12 threads with up to
-46.0 GB of memory (1 hour 2 minutes on the sixth build, with nothing beside it), the slew ECO
+46.0 GB of memory (1 hour 2 minutes on the sixth build and 1 hour 13 minutes on the seventh, with nothing beside them), the slew ECO
 stage 4 minutes when no pin is over the slew limit, or 1 hour 25 minutes with up to 47.8 GB when
 it must route the block again (fifth route), the footprint ECO stage 7 minutes, the final stage and GDS 10 minutes, the own checks
 and views about 30 minutes, and the whole `signoff run` about 40 minutes. Each stage's peak
-memory and time are added to build/flow/stage_memory.log. These times are a best
+memory and time are added to build/flow/stage_memory.log. On a fresh machine with nothing beside it, the seventh build took 2 hours 6 minutes from synthesis to the GDS and 3 hours 55 minutes to the end of `make signoff` (runs/build_seventh.rst). These times are a best
 case, on a machine with nothing else running. The router takes nearly all of the machine's 48 GB,
 so another job beside it slows it through memory reclaim or stops it.
 
@@ -130,27 +123,29 @@ Icarus Verilog and Python 3.11. No package is installed from a registry.
 
 ## Open items and known weaknesses
 
-- tests/views compares the Liberty views with the routed block's own timing. On release 1.1 it
-  fails on 10 of 82 arcs at each corner, the output arcs of `rg_ack`, `rg_rdata[15]`,
-  `rg_rdata[31]`, `scan_out[8]` and `scan_out[15]`, up to 16.2 ps at SS and 6.7 ps at FF against
-  3 ps, because their pins face the scrub SRAMs (runs/route_fifth.rst). The sixth build moved
-  every output pin out of the SRAMs' shadow, and those arcs pass. It still fails on 4 arcs at SS
-  (`cl_data[0]` +4.4 ps, `sw_valid` +5.2 ps), whose buffers placement left 17 and 10 um from
-  their pins. The detailed placement stage now moves every output buffer more than 3 um from its
-  pin, which is not yet routed.
-- Clock slew at TT fails on the sixth build (84.3 ps on 2 pins), on a register that the tree
-  builder hung on a leaf 117 um away across the notch's corner. The flow's own reports time the
-  clock pins at SS and FF only. The tree stage now moves such registers to their nearest leaf,
-  which is judged at the tree stage only (runs/build_sixth.rst).
+- tests/views compares the Liberty views with the routed block's own timing. It failed on 10 of
+  82 arcs at each corner on release 1.1 (pins facing the scrub SRAMs) and on 4 arcs at SS on the
+  sixth build (output buffers 17 and 10 um from their pins). On release 1.2 it passes at SS and
+  FF, 0 of 82 arcs failed, with the pins out of the SRAMs' shadow and output buffers moved within
+  3 um of their pins (runs/build_seventh.rst). The views of release 1.1 (tag v1.1) still carry
+  its misses.
+- Clock slew at TT failed on the sixth build (84.3 ps on 2 pins), on a register hung on a leaf
+  117 um away. With registers moved to their nearest leaf at the tree stage, release 1.2 reads
+  54.2 ps on the slowest clock pin against 60. The flow's own reports time the clock pins at SS
+  and FF only.
 - In a trial placement (RTL 6b52c7b) the tree builder left one clock gate's clock pin unconnected,
   without a warning, where it had moved two gates 1 dbu apart. The scan restitching stops on the
   unclocked registers, but the flow does not repair such a gate.
 - The SLVT share is 27.4% of 119,686 cells on release 1.1 and 27.0% of 121,552 on the sixth build,
   against 28%, so little room is left for more swaps.
-- Detailed routing needs up to 45.9 GB on 12 threads (fourth and sixth builds), of the machine's
-  48 GB, so no other large job can run beside it. Its memory grows with the routed area in the
-  first iteration and hardly with the thread count, and neither MALLOC_ARENA_MAX nor a fixed mmap
-  threshold lowered it (runs/build_sixth.rst). A setting that leaves 8 GB free was not found.
+- Detailed routing needs up to 45.9 GB on 12 threads (fourth, sixth and seventh builds), of the
+  machine's 48 GB, so no other large job can run beside it. On the seventh build the first
+  iteration ran as four batches, one for each checkerboard colour, and the memory rose to 31.4 GB
+  within the first batch and only to 40.0 GB over the other three: the router keeps a batch's
+  finished workers until the batch ends, and detailed_route has no option for the batch's size
+  (runs/build_seventh.rst, read from the router's source, not tested). Neither the thread count,
+  MALLOC_ARENA_MAX nor a fixed mmap threshold lowered it (runs/build_sixth.rst). A setting that
+  leaves 8 GB free was not found.
 - The slew ECO stage still routes the whole block again when it finds a pin over the slew limit,
   because the router cannot route only the changed nets beside the kept wires: with them kept it
   stopped after 69 minutes with DRT-1231 on an untouched scan input (runs/route_fifth.rst). On
@@ -188,6 +183,7 @@ Icarus Verilog and Python 3.11. No package is installed from a registry.
 
 | release | commit | database | verdict of `signoff run --release` |
 |---|---|---|---|
+| 1.2 | d4d29fa | seventh build (runs/build_seventh.rst), a clean checkout's `make signoff` | SIGNOFF PASS, 30 passed, 37 min 50 s |
 | 1.1 | b54c4dd | fifth route (runs/route_fifth.rst) | SIGNOFF PASS, 30 passed, 37 min 21 s |
 | 1.0 | 9e9f4c2 | fourth route (runs/route_fourth.rst) | SIGNOFF FAIL on the electrical check (2 pins over the slew limit at SS, 1 at TT), not signed off |
 
