@@ -94,9 +94,10 @@ flow-views:
 	else echo "flow-views: PASS without IR reports"; fi
 
 # Copy the built text views into views/ for a commit
+VIEWS_COMMIT_DIR ?= views
 flow-views-commit:
 	@for file in $(VIEWS_TEXT); do \
 	  if [ ! -s $(VIEWS_DIR)/$$file ]; then echo "FAIL $(VIEWS_DIR)/$$file is missing: run make views first"; exit 1; fi; \
 	done
-	@mkdir -p views
-	cd $(VIEWS_DIR) && cp $(VIEWS_TEXT) $(CURDIR)/views/
+	@mkdir -p $(VIEWS_COMMIT_DIR)
+	cd $(VIEWS_DIR) && cp $(VIEWS_TEXT) $(CURDIR)/$(VIEWS_COMMIT_DIR)/

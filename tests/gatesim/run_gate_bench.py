@@ -93,6 +93,8 @@ def main():
     parser.add_argument("--tests", default=",".join(TESTS))
     parser.add_argument("--starts", default=",".join(name for name, _ in STARTS))
     parser.add_argument("--build", type=Path, default=BUILD, help="work folder")
+    parser.add_argument("--bench", type=Path, default=ROOT / "tb", help="testbench folder")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL folder of the field package")
     parser.add_argument("--jobs", type=int, default=4, help="Verilator build threads")
     parser.add_argument("--activity", type=Path,
                         help="also dump the netlist's activity over the workload's measured window to this VCD")
@@ -108,7 +110,7 @@ def main():
         if arguments.activity and ("workload" not in arguments.tests.split(",")
                                    or arguments.activity_start not in arguments.starts.split(",")):
             raise CheckError(f"the dump needs the workload run from {arguments.activity_start} in the list")
-        log(f"netlist {arguments.netlist}")
+        log(f"netlist {arguments.netlist}, testbench {arguments.bench}")
         build.mkdir(parents=True, exist_ok=True)
         netlist = build / "netlist_rvt.v"
         write_simulation_netlist(arguments.netlist, netlist)
@@ -138,10 +140,10 @@ def main():
                    "--x-initial", "unique", "--x-assign", "unique", *top,
                    "-Mdir", objects, "-o", "bench", "-j", jobs, "--output-groups", jobs,
                    "--output-split-cfuncs", "1000", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
-                   f"-I{ROOT / 'tb'}", netlist, HERE / "sequential_cells.sv", *models,
-                   *sorted((ROOT / "tb" / "models").glob("fakeram7_*.sv")),
-                   ROOT / "rtl" / "isernia_gf_pkg.sv", ROOT / "tb" / "isernia_rs_pkg.sv",
-                   ROOT / "tb" / "isernia_ecc_tb.sv"]
+                   f"-I{arguments.bench}", netlist, HERE / "sequential_cells.sv", *models,
+                   *sorted((arguments.bench / "models").glob("fakeram7_*.sv")),
+                   arguments.rtl / "isernia_gf_pkg.sv", arguments.bench / "isernia_rs_pkg.sv",
+                   arguments.bench / "isernia_ecc_tb.sv"]
         built = run(command, BUILD_TIMEOUT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in built.stdout.splitlines():
             if line.startswith("%Error"):

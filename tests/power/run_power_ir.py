@@ -50,11 +50,12 @@ def run(command, log_path, timeout=TIMEOUT, **options):
     return text
 
 
-def record_activity(netlist, build, jobs):
+def record_activity(netlist, build, jobs, bench, rtl):
     """Dump the peak workload's measured window from the bench on the final netlist."""
     vcd = build / "workload.vcd"
     command = [sys.executable, ROOT / "tests" / "gatesim" / "run_gate_bench.py", netlist, "--tests", "workload",
-               "--starts", "seed1", "--build", build / "gatesim", "--jobs", str(jobs), "--activity", vcd]
+               "--starts", "seed1", "--build", build / "gatesim", "--jobs", str(jobs), "--activity", vcd,
+               "--bench", bench, "--rtl", rtl]
     text = run(command, build / "gatesim.log")
     if not re.search(r"^run_gate_bench: PASS$", text, re.M):
         raise CheckError("the workload run on the final netlist did not pass")
@@ -201,6 +202,8 @@ def main():
     parser.add_argument("--build", type=Path, default=BUILD, help="work folder")
     parser.add_argument("--activity", type=Path, help="reuse this dump of the workload instead of simulating")
     parser.add_argument("--jobs", type=int, default=3, help="Verilator build threads")
+    parser.add_argument("--bench", type=Path, default=ROOT / "tb", help="testbench folder")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL folder of the field package")
     parser.add_argument("--no-images", action="store_true", help="skip the drop maps")
     arguments = parser.parse_args()
     started = time.time()
@@ -221,7 +224,9 @@ def main():
 
         # Activity of the peak workload
         vcd = arguments.activity.resolve() if arguments.activity else record_activity(results / "6_final.v", build,
-                                                                                        arguments.jobs)
+                                                                                        arguments.jobs,
+                                                                                        arguments.bench.resolve(),
+                                                                                        arguments.rtl.resolve())
         window = check_window(vcd)
 
         # Power
