@@ -6,9 +6,10 @@ a failing case, and the plan, and so the specification, now carries its fix. Fin
 O5 concern ordinary operation, L1 to L5 limits, errors and mode changes, and B1 to B5 the
 budgets. A second reading of the plan found C1 to C3. The core reset change after the RTL freeze was
 reviewed from the requirements, the plan and the change alone, which found R1, and the change that
-makes the RTL hold the registers that synthesis keeps was read the same way, which found R2. Bench
-runs are named by their
-``+test=`` value, and runs/ records by their topic.
+makes the RTL hold the registers that synthesis keeps was read the same way, which found R2.
+R3 gives the hazards of release 1.3's patrol log rule, and R4 corrects the reason given for the
+scheduler's hint rule, from a reading of the hint queue and the mark request in the RTL. Bench
+runs are named by their ``+test=`` value, and runs/ records by their topic.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +200,37 @@ runs are named by their
      - four-state test on the RTL (passes after the fix, failed to elaborate before it), bench,
        coverage and mutants on the new RTL, sign-off's rtl check (runs/, RTL correspondence).
        40 Chien positions were not built.
+   * - R3
+     - serious
+     - Release 1.2 writes PATROL_LOG with every uncorrectable patrol line, so a later line
+       overwrites the first before it is read. Keeping the first line has three hazards. A
+       clear of STATUS.patrol_uncorrectable comes from reg_clk through the register port, so
+       it can land at any core_clk edge, the edge of a line included. A line and a clear in
+       one cycle leave the bit set, because the event wins, and a log enabled by the
+       registered bit alone would skip that line and keep the old address beside a set bit
+       until the next clear. A core reset must clear the bit and the log together, or the
+       first line after it is lost.
+     - The enable of the log's clock gate is the core reset, or an uncorrectable line while
+       the bit is 0 or while the write performed at that core_clk edge clears it. The clear
+       acts only at that edge, as the register port's one-cycle write after the crossing.
+       The core reset enables the gate and clears the bit, so the first line after it is
+       logged. ID reads 0x1EC0_0101. No register is added or removed.
+     - patrol_log_first in release 1.3's bench, which fails on release 1.2's RTL with 10
+       errors (ID, and PATROL_LOG after two lines, after a clear, for lines one and two edges
+       before a clear and after a core reset) and passes on the patched RTL. The reference model's unit tests of both rules (first and
+       last line, a clear that re-arms the log, a line and a clear at one edge, a line before
+       the clear, other STATUS writes, core reset, ID of each release)
+   * - R4
+     - minor
+     - *Isernia-ECC*, Open items and known weaknesses, gave the scheduler's rule of one hint
+       per subchannel every two edges as what keeps the two-entry hint queue from
+       overflowing. The queue cannot overflow at any rate. A learned mark write starts only
+       when its subchannel's queue is empty, and its merge lasts one cycle, so the queue
+       holds at most two hints and pops whenever it holds two. The rule protects the port's
+       other users. With a hint at every edge the queue never empties, and learned mark
+       writes and table register accesses on that subchannel wait until the hints pause.
+     - The open items and *Isernia-ECC ports and registers* (Mark hints, What the block
+       assumes) give the rule's purpose. The RTL and the rule are unchanged.
+     - learning in release 1.3's bench, with a phase that sends a hint at every edge on one
+       subchannel across a learned mark write. The queue and port arbitration of
+       ``isernia_context`` and the mark request of ``isernia_learning`` were read

@@ -5,7 +5,9 @@ This is what ``isernia_ecc`` shows at its ports and registers, and what the test
 All ports run on core_clk except ``rg_*``, which run on reg_clk. Every input port enters a
 capture flop and every output port comes from a flop. Edge n is a rising edge of the port's
 own clock, and a signal at edge n is its value sampled there. The code, the line format and
-the decode classes are given in *Isernia-ECC specification*.
+the decode classes are given in *Isernia-ECC specification*. This document describes
+release 1.3. Release 1.2 differs in ID and in the rule by which PATROL_LOG is written (see
+`Registers`_).
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +119,20 @@ context. A hint sampled at edge e serves a return of its tag sampled at edge e+8
 For a return sampled sooner, the order is free, and the return decodes with either its old or
 its new context. A return without a live context decodes without a mark and is not counted by
 learning.
+
+Each subchannel's hints wait in a queue of two entries for their lookup on the mark table. The
+lookup at the head of the queue takes the table's port at every edge, except in the one cycle in
+which a learned mark is merged into its word. A learned mark write or a MARK0 or MARK1 access
+starts only at an edge at which its subchannel's queue is empty. The queue therefore cannot
+overflow at any hint rate. A mark write starts from an empty queue and its merge lasts one cycle,
+so the queue holds at most two hints, and a hint leaves it at every edge at which it holds two.
+
+The hint rate matters to the other users of the port. With a hint at every edge on one
+subchannel the queue never empties, and learned mark writes and table register accesses on that
+subchannel wait until the hints pause. Because the register port carries one access at a time,
+a waiting table access also holds every other register access. The scheduler therefore keeps
+the hints of one subchannel at least two edges apart (see `What the block assumes`_), which
+leaves the port free at every other edge.
 
 Corrected lines
 ---------------
@@ -273,8 +289,13 @@ allocation only. Outstanding slots still finish, repeat and drain.
 Each patrol line's class decides its outcome. Class 0 or 1 frees the slot. Class 2 makes the
 slot ready, and ready slots are offered on ``sw_*`` lowest slot first, once each. The slot is
 freed when its write is taken. Class 3 frees the slot without a write, counts the line in
-UNCORRECTABLE_COUNT, sets STATUS.patrol_uncorrectable and writes PATROL_LOG. Class 4 offers
-the same slot and address again on ``pr_*``. A patrol line never leaves on ``cl_*``.
+UNCORRECTABLE_COUNT and sets STATUS.patrol_uncorrectable. The line is written to PATROL_LOG
+only if that bit was 0, or is cleared in the same cycle (see `Registers`_). Class 4 offers the
+same slot and address again on ``pr_*``. A patrol line never leaves on ``cl_*``.
+
+An uncorrectable slot reaches STATUS and PATROL_LOG once the drain has read its address, in turn
+with the ready slots and lowest slot first. When two uncorrectable slots wait for the drain at
+once, the lower slot is logged first.
 
 Register port
 -------------
@@ -345,8 +366,8 @@ and both are acknowledged. Bits that a register does not define read 0 and ignor
    * - 0x0000
      - ID
      - RO
-     - 0x1EC0_0100
-     - identification
+     - 0x1EC0_0101
+     - identification, 0x1EC0_0100 in release 1.2
    * - 0x0004
      - CONTROL
      - RW
@@ -367,7 +388,7 @@ and both are acknowledged. Bits that a register does not define read 0 and ignor
      - RO, W1C
      - 0
      - bit 0 init_done (RO), bit 1 extra_credit (sticky, W1C), bit 2 patrol_uncorrectable
-       (sticky, W1C)
+       (sticky, W1C, a clear re-arms PATROL_LOG)
    * - 0x0014
      - RETRY_COUNT
      - RO, write clears
@@ -392,7 +413,8 @@ and both are acknowledged. Bits that a register does not define read 0 and ignor
      - PATROL_LOG
      - RO
      - 0
-     - address of the last uncorrectable patrol line
+     - address of the first uncorrectable patrol line since a core reset or the last clear
+       of STATUS.patrol_uncorrectable (release 1.2: of the last uncorrectable patrol line)
    * - 0x1000 to 0x13FC
      - MARK0
      - RW
@@ -422,6 +444,17 @@ in the counter of its status for classes 1 to 3. Class 0 counts nowhere.
 
 A sticky STATUS bit is cleared by writing 1 to it. An event in the same cycle wins over the
 clear. init_done reads 1 once the init sweep after a core reset has ended.
+
+From release 1.3 PATROL_LOG keeps the first uncorrectable patrol line. A line writes the log
+only when STATUS.patrol_uncorrectable is 0 at that edge, or when a write of 1 clears the bit at
+the same edge. Later lines are still counted in UNCORRECTABLE_COUNT and keep the bit set, but
+leave the log as it is. A clear of the bit re-arms the log, which keeps its address and valid
+bit until the next line is logged. Release 1.2 writes the log with every uncorrectable patrol
+line, so it holds the last one. Read ID to tell the two rules apart.
+
+To collect the logged addresses, read STATUS, and when patrol_uncorrectable is 1, read
+PATROL_LOG and then write 1 to that bit. While the bit is 1 the log does not change. A line
+that arrives after your PATROL_LOG read and before the clear is counted but not logged.
 
 .. list-table::
    :header-rows: 1
@@ -468,6 +501,11 @@ Requests that meet
        started keeps the port and the hint waits one cycle.
    * - hint lookup and register access on one mark table
      - The hint goes first. The register access waits for a free cycle.
+   * - hints at every edge on one subchannel, and a learned mark or table register access
+       there
+     - The hints keep the port as long as they come at every edge. The mark write or the
+       register access starts at the first edge at which the subchannel's hint queue is
+       empty.
    * - learned mark and register write on one mark word
      - They never interleave. Requested in the same cycle, the mark goes first and the
        register's word remains.
@@ -481,6 +519,12 @@ Requests that meet
      - The counter holds the events of that cycle after the clear.
    * - sticky STATUS event and its W1C
      - The bit stays set.
+   * - uncorrectable patrol line and a W1C of STATUS.patrol_uncorrectable in one cycle
+     - The event wins the bit, which stays set, and the line is written to PATROL_LOG.
+   * - W1C of STATUS.patrol_uncorrectable from ``reg_clk`` and uncorrectable patrol lines
+     - The clear takes effect at the core_clk edge at which the synchronized write is
+       performed, before ``rg_ack`` rises. With the bit set, a line at an earlier edge is
+       counted but not logged. The first line at that edge or later is logged.
    * - init sweep and hints or table registers
      - Hints resolve to no mark, table registers wait, and learning counts nothing.
    * - several devices reach THRESHOLD in one update
@@ -526,7 +570,8 @@ A core reset alone takes effect at the fourth core_clk edge after ``core_rst_n``
 ``cl_valid``, ``pr_valid`` and ``sw_valid`` are 0 at every edge from the fifth until new
 traffic. Lines in flight, contexts, slow-path entries, the FIFO, the pending map, the
 scrub slots and the patrol address are dropped. The credit counter returns to MESH_CREDITS,
-and the registers, line counters and PATROL_LOG return to their reset values. The init sweep
+and the registers, line counters and PATROL_LOG return to their reset values, so the first
+uncorrectable patrol line after the reset is logged. The init sweep
 then clears the mark tables and counters. A stale patrol return after the reset is dropped,
 and a stale credit sets STATUS.extra_credit. The register port keeps running. A register
 access that overlaps a core reset is performed once, before the reset or after the core leaves
@@ -549,7 +594,8 @@ The scheduler:
 
 - sends one hint for every read, demand or patrol, with the tag of its return (64 + ``pr_tag``
   for a patrol read), sampled at least 8 edges before the return,
-- keeps hints of one subchannel at least two edges apart,
+- keeps hints of one subchannel at least two edges apart, so that learned mark writes and
+  table register accesses on that subchannel get the mark table's port (see `Mark hints`_),
 - maps each row to its 3-bit region,
 - reuses a demand tag only after its line has left on ``cl_*``, which it learns from the mesh
   stop,

@@ -307,9 +307,13 @@ therefore a read-merge-write that holds the port from its read to its write (two
      - allocation write, request read, drain read
 
 A hint lookup waits in a 2-entry queue per subchannel. A read-merge-write that has started
-keeps the port even when a hint arrives, and the hint then waits one extra cycle. A register
-access waits for a free port. The state of each scrub slot (free, request, waiting, ready,
-failed) is kept in flops, and the address macros are written only at allocation.
+keeps the port even when a hint arrives, and the hint then waits one extra cycle. A learned
+mark write or a register access starts only when its subchannel's queue is empty, and the mark
+write's merge then holds the port for one cycle. The queue therefore never holds more than two
+hints, at any hint rate. The scheduler's rule of hints at least two edges apart on one
+subchannel is what lets the mark writes and register accesses start, because a hint at every
+edge keeps the queue from emptying. The state of each scrub slot (free, request, waiting,
+ready, failed) is kept in flops, and the address macros are written only at allocation.
 
 After a core reset an init sweep writes zero to every word, 256 cycles for the mark tables
 and 128 for the counters, both subchannels in parallel. Until the sweep ends, hints resolve to
@@ -354,11 +358,24 @@ after row 2^18 - 1. Slots waiting to be requested go out on ``pr_*`` lowest slot
        Ready slots drain on ``sw_*`` lowest slot first, and the slot is freed when the write
        is taken.
    * - 3
-     - The slot is freed, UNCORRECTABLE_COUNT counts it and PATROL_LOG takes its address.
+     - The slot is freed, UNCORRECTABLE_COUNT counts it and STATUS.patrol_uncorrectable is
+       set. PATROL_LOG takes its address only if that bit was 0 or is cleared in the same
+       cycle.
    * - 4
      - The slot is requested again on ``pr_*`` with the same tag and address.
 
 A patrol return whose slot is not waiting is dropped at R1 and treated as no transfer.
+
+From release 1.3 PATROL_LOG keeps the first uncorrectable patrol line after a core reset or
+after the last clear of STATUS.patrol_uncorrectable, as error logs of this kind do. The log's
+clock gate is enabled by the core reset, or by an uncorrectable line while that bit is 0 or
+while a write of 1 clears it in the same cycle. When such a line and the clear fall in one
+cycle, the event wins the bit and the line is logged. A clear from the register port acts at
+the core_clk edge at which the synchronized write is performed. Later lines still count in
+UNCORRECTABLE_COUNT and keep the bit set. Release 1.2 logs every uncorrectable patrol line and
+so holds the last. ID reads 0x1EC0_0101 from release 1.3 and 0x1EC0_0100 in release 1.2, so
+that software can tell which rule the log follows. No port, other register, latency or
+throughput changes.
 
 Clocks, resets and modes
 ------------------------
@@ -875,7 +892,12 @@ selected with ``+test=``.
      - patrol classes, slot reuse, stale returns, drains under back-pressure
      -
    * - learning
-     - thresholds, repeated single errors, marks in several regions
+     - thresholds, repeated single errors, marks in several regions, and from release 1.3
+       a hint at every edge on one subchannel across a learned mark write
+     -
+   * - patrol_log_first
+     - from release 1.3, PATROL_LOG after several uncorrectable patrol lines, STATUS clears
+       through the register port, a line and a clear at one edge, and a core reset
      -
    * - registers
      - every register, the tables and counters, unmapped addresses
@@ -914,3 +936,8 @@ outline joins the specification's limits with this figure.
 
 After the freeze an RTL change needs a reason from a report, a review finding or a failing test,
 and its record goes in runs/.
+
+Release 1.3 changes two things in ``isernia_registers`` of 86455a5, the enable of the
+PATROL_LOG clock gate and the ID constant, so that the log keeps the first uncorrectable
+patrol line (see `Patrol and scrub`_ and design review finding R3). No register is added or
+removed, and the change is made by an ECO on release 1.2's routed database.

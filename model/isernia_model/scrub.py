@@ -3,6 +3,7 @@
 from dataclasses import dataclass
 
 from .decoder import CLEAN, CORRECTED, ERASED, RETRY, UNCORRECTABLE
+from .registers import DEFAULT_RELEASE, LOG_VALID, Registers
 
 SLOTS = 64
 FREE = "free"
@@ -42,14 +43,25 @@ def next_address(address):
 class Scrub:
     """Slot states of the 64-slot scrub queue and the patrol address counter."""
 
-    def __init__(self):
+    def __init__(self, release=DEFAULT_RELEASE):
+        self.registers = Registers(release)
+        self.reset()
+
+    def reset(self):
+        """Core reset: slots, patrol address and registers return to their reset values."""
         self.state = [FREE] * SLOTS
         self.address = [None] * SLOTS
         self.data = [None] * SLOTS
         self.next = Address(0, 0, 0, 0, 0)
         self.uncorrectable = 0
-        self.log = None
         self.dropped = 0
+        self.registers.reset()
+
+    @property
+    def log(self):
+        """PATROL_LOG bits 30:0, or None while its valid bit is 0."""
+        word = self.registers.patrol_log
+        return word & ~LOG_VALID if word & LOG_VALID else None
 
     def allocate(self):
         """Take the lowest free slot for the next patrol address; return (slot, address)."""
@@ -61,11 +73,19 @@ class Scrub:
         self.next = next_address(self.next)
         return slot, self.address[slot]
 
-    def patrol_return(self, slot, status, data=None):
-        """Apply a decoded patrol line; return the new state, or None when dropped."""
+    def patrol_return(self, slot, status, data=None, write=None):
+        """Apply a decoded patrol line and a register write (address, data) of the same edge.
+
+        Return the slot's new state, or None when the line is dropped.
+        """
+        if status not in (CLEAN, ERASED, CORRECTED, UNCORRECTABLE, RETRY):
+            raise ValueError(f"bad status {status}")
         if self.state[slot] != WAITING:
             self.dropped += 1
+            self.registers.edge(write=write)
             return None
+
+        line = None
         if status in (CLEAN, ERASED):
             self.state[slot] = FREE
         elif status == CORRECTED:
@@ -74,11 +94,11 @@ class Scrub:
         elif status == UNCORRECTABLE:
             self.state[slot] = FREE
             self.uncorrectable += 1
-            self.log = self.address[slot].log_word()
-        elif status == RETRY:
-            self.state[slot] = REISSUE
+            line = self.address[slot].log_word()
         else:
-            raise ValueError(f"bad status {status}")
+            self.state[slot] = REISSUE
+
+        self.registers.edge(patrol_line=line, write=write)
         return self.state[slot]
 
     def reissue(self, slot):

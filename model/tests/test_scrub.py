@@ -7,6 +7,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from isernia_model import decoder, scrub  # noqa: E402
+from isernia_model.registers import PATROL_UNCORRECTABLE, STATUS  # noqa: E402
 from isernia_model.scrub import Address  # noqa: E402
 
 
@@ -54,6 +55,43 @@ class ScrubTest(unittest.TestCase):
         self.assertIsNone(model.patrol_return(slot, decoder.CORRECTED, 1))
         self.assertEqual(model.dropped, 2)
         self.assertEqual(model.state[slot], scrub.REISSUE)
+
+    def test_patrol_log_rule(self):
+        for release, logged in (("1.3", 0), ("1.2", 2)):
+            with self.subTest(release=release):
+                model = scrub.Scrub(release)
+                slots = [model.allocate()[0] for _ in range(3)]
+                for slot in slots:
+                    model.patrol_return(slot, decoder.UNCORRECTABLE)
+                self.assertEqual(model.uncorrectable, 3)
+                self.assertEqual(model.registers.uncorrectable_count, 3)
+                self.assertEqual(model.log, Address(0, 0, 0, 0, logged).log_word())
+
+    def test_patrol_line_and_clear_at_one_edge(self):
+        model = scrub.Scrub()
+        slots = [model.allocate()[0] for _ in range(3)]
+        model.patrol_return(slots[0], decoder.UNCORRECTABLE)
+        model.patrol_return(slots[1], decoder.UNCORRECTABLE, write=(STATUS, PATROL_UNCORRECTABLE))
+        self.assertEqual(model.log, Address(0, 0, 0, 0, 1).log_word())
+        self.assertTrue(model.registers.status & PATROL_UNCORRECTABLE)
+
+        # a clear on a stale return's edge still re-arms the log
+        model.patrol_return(slots[0], decoder.CLEAN, write=(STATUS, PATROL_UNCORRECTABLE))
+        self.assertFalse(model.registers.status & PATROL_UNCORRECTABLE)
+        model.patrol_return(slots[2], decoder.UNCORRECTABLE)
+        self.assertEqual(model.log, Address(0, 0, 0, 0, 2).log_word())
+
+    def test_core_reset(self):
+        model = scrub.Scrub()
+        model.allocate()
+        slot, _ = model.allocate()
+        model.patrol_return(slot, decoder.UNCORRECTABLE)
+        model.reset()
+        self.assertIsNone(model.log)
+        self.assertEqual(model.registers.status, 0)
+        self.assertEqual(model.allocate(), (0, Address(0, 0, 0, 0, 0)))
+        model.patrol_return(0, decoder.UNCORRECTABLE)
+        self.assertEqual(model.log, Address(0, 0, 0, 0, 0).log_word())
 
     def test_full_queue(self):
         model = scrub.Scrub()

@@ -89,9 +89,9 @@ memory and time are added to build/flow/stage_memory.log. On a fresh machine wit
 case, on a machine with nothing else running. The router takes nearly all of the machine's 48 GB,
 so another job beside it slows it through memory reclaim or stops it.
 
-`make signoff` exits with failure on release 1.1, and for one reason only: tests/views fails on
-10 of its 82 arcs, the output arcs whose pins face the scrub SRAMs (see the open items below and
-the integration notes). Every other step passes, and the whole `signoff run` ends SIGNOFF PASS.
+On release 1.2 `make signoff` exits with success. Every own check passes, tests/views included
+with 0 of 82 arcs failed at SS and at FF, and its `signoff run` ends SIGNOFF PASS
+(runs/build_seventh.rst).
 
 The design is one flat level, so flat timing across a hierarchy does not apply: `signoff` times the
 whole block flat in every mode and corner.
@@ -151,10 +151,9 @@ Icarus Verilog and Python 3.11. No package is installed from a registry.
   stopped after 69 minutes with DRT-1231 on an untouched scan input (runs/route_fifth.rst). On
   the sixth build global route buffered the 11 long single-layer runs that its estimate can
   misjudge, no pin was over after routing, and the stage copied its input.
-- Hold at FF is met by 0.08 ps on release 1.1, after the capture register of
-  `datapath/data_codeword[1].r1_half[235]` to `r2_half[235]` was swapped to SLVT. On the sixth
-  build, whose global route asks 20 ps of hold, it is met by 2.85 ps without any register swap,
-  with 10,353 hold buffers (754.8 um2) against 8,611 (627.7 um2).
+- Hold is tightest at FF. Release 1.2 holds there by +10.65 ps in its release run at d4d29fa
+  (`syndrome_word[17]` to `r3_syndrome_half[17]`), without a register swapped to SLVT
+  (runs/build_seventh.rst).
 - The core clock's insertion delay grew from 411.2 to 448.0 ps at SS on the sixth build, likely
   because the tree no longer passes between the abutting mark tables (not traced).
 - Setup lost 27 ps from global route to detailed route on the fourth route, 3.6 ps on the third
@@ -172,10 +171,23 @@ Icarus Verilog and Python 3.11. No package is installed from a registry.
   syndrome pair bits: no difference was found, but they are not proved (runs/rtl_correspondence.rst).
 - 40 Chien positions were not synthesized with the current RTL, and the single search flag that
   drives every capture lane is untested there (design review finding R2).
-- The hint queue holds two hints per subchannel and has no overflow guard. It relies on the
-  scheduler's rule of at most one hint per subchannel every two cycles.
-- A learning event that arrives while the previous one still waits for its mark write is dropped.
-  This can happen only while the mark tables' init sweep runs after a core reset.
+- The hint queue holds two hints per subchannel and needs no overflow guard, whatever the hint
+  rate. A learned mark write starts only when its subchannel's queue is empty, and its merge
+  lasts one cycle, so the queue holds at most two hints and pops whenever it holds two. The
+  scheduler's rule of at most one hint per subchannel every two edges protects something else.
+  With a hint at every edge the queue never empties, and learned mark writes and MARK0 or MARK1
+  register accesses on that subchannel wait until the hints pause. The block does not check
+  the rule. Release 1.3's bench adds a phase to `+test=learning` with a hint at every edge on
+  one subchannel across a learned mark write.
+- The learning unit keeps one event in a buffer beside the one whose mark write waits, and drops
+  any further event. While hints of one subchannel stay two edges apart, a waiting mark write
+  starts within a cycle, so a drop then needs the mark tables' init sweep after a core reset (not
+  tested). With a hint at every edge the mark write waits for the whole burst and events are
+  dropped outside the sweep too: release 1.3's `+test=learning` sends three event lines in such a
+  burst and checks that only the first is marked.
+- Ports and registers (Resets) says that learning counts nothing during the init sweep. The RTL
+  counts once the learning unit's own 128-cycle counter sweep ends, while the 256-cycle mark table
+  sweep still runs (read from the RTL, not tested).
 - pr_valid and sw_valid are offered at most every other cycle (the ready inputs are captured
   before use), so one request can leave every four cycles on each port.
 
@@ -186,6 +198,14 @@ Icarus Verilog and Python 3.11. No package is installed from a registry.
 | 1.2 | d4d29fa | seventh build (runs/build_seventh.rst), a clean checkout's `make signoff` | SIGNOFF PASS, 30 passed, 37 min 50 s |
 | 1.1 | b54c4dd | fifth route (runs/route_fifth.rst) | SIGNOFF PASS, 30 passed, 37 min 21 s |
 | 1.0 | 9e9f4c2 | fourth route (runs/route_fourth.rst) | SIGNOFF FAIL on the electrical check (2 pins over the slew limit at SS, 1 at TT), not signed off |
+
+## Closed in release 1.2
+
+- `make signoff` exits with success. On release 1.1 it exited with failure on tests/views
+  alone, which failed on 10 of its 82 arcs, the output arcs whose pins face the scrub SRAMs.
+- Hold at FF holds by +10.65 ps without a register swap. Release 1.1 held by 0.08 ps after the
+  capture register of `datapath/data_codeword[1].r1_half[235]` to `r2_half[235]` was swapped
+  to SLVT.
 
 ## Closed in release 1.1
 
