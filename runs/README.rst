@@ -52,6 +52,11 @@ sixth build           final, signoff run      +2.6      0         +2.9   0      
 seventh build         global route            +10.3     0         +19.4  0         n/a     n/m         build_seventh
 seventh build         ECO, flow's report      +2.7      0         +10.7  0         0       n/m         build_seventh
 seventh build         release run (1.2)       +2.7      0         +10.7  0         0       n/m         build_seventh
+ECO 1, attempt 1      ECO route               n/a       n/a       n/a    n/a       6       n/m         eco_patrol_log
+ECO 1, attempt 2      ECO route, extracted    -23.2     n/m       +10.6  n/a       0       n/m         eco_patrol_log
+ECO 1, attempt 3      ECO route, extracted    -13.6     n/m       +10.5  n/a       0       n/m         eco_patrol_log
+ECO 1, attempt 3      ECO repair, flow        +2.6      0         +10.5  n/a       0       n/m         eco_patrol_log
+ECO 1, attempt 3      signoff run (86bda34)   +2.6      0         +10.5  n/a       133     n/m         eco_patrol_log
 ====================  ======================  ========  ========  =====  ========  ======  ==========  ================
 
 The second route's final figures are sign-off's, on the extracted layout. Its DRC figure is the

@@ -181,3 +181,28 @@ while no other large job ran.
 The picture (flow/eco1_image.tcl) shows the area around the 15 new cells with only the rerouted
 wires drawn. Most of them belong to the address and data bits (``access_address[2]`` to ``[5]``,
 ``access_wdata[2]``) that the copied gates read, and to the nets that crossed the new cells.
+
+Sign-off
+--------
+
+``make signoff`` at 86bda34, from the fresh build folder of this session, exited with failure.
+Release 1.2's half passed every own check, and ``signoff run signoff/isernia_ecc.toml`` on the
+rebuilt release 1.2 database ended SIGNOFF PASS with 30 checks passed. The ECO's half passed
+every own check (scan through all 16 chains, four-state, gate bench 36 of 36, targets with SLVT
+27.0% of 121,356 cells and port registers within 22.5 ps, power 87.7 mW and drop 1.30% and
+1.66%, views with the LEF, pin order and scan chains equal to release 1.2's, tests/views 0 of 82
+arcs failed at SS and FF). Its ``signoff run signoff/isernia_ecc_eco1.toml --release`` ended
+SIGNOFF FAIL with 28 checks passed, frozen, equiv, rtl, gatesim, slack (+2.6 ps, hold +10.53 ps
+at FF) and goals among them, and three failed:
+
+.. code-block:: text
+
+   routing rules/Corner_Spacing/M2 28 ... counter_rdata[27] and registers/net11677 at 103.458 89.577 um
+   routing rules/Corner_Spacing/M3 58 ... access_address[2] and datapath/net14515 at 100.899 70.061 um
+   FAIL  drc  3 of 6 items passed: M2.S.6 4, M3.S.6 21, M4.S.2 2, all in the ECO's area
+   record run runs/signoff.csv has no row for isernia_ecc_eco1
+
+Every marker pairs a rerouted net with a held one. The scratch route holds the untouched nets as
+special wires, and the router keeps no corner-spacing or end-of-line rule against special wires,
+so its own count of 0 violations did not include them. These items are on signoff/pending, and
+release 1.3 is not signed off.

@@ -10,42 +10,51 @@ outline whose top-right quarter holds the channel's command scheduler.
 ![routed layout](runs/route_seventh.png)
 
 Release 1.2 (commit d4d29fa, tag v1.2) is signed off: `signoff run signoff/isernia_ecc.toml --release`
-on its database ends SIGNOFF PASS, with 30 checks passing and nothing on the pending list, and
-`make signoff` on it exits with success (every own check, tests/views included, passes). The
-database is the seventh build (runs/build_seventh.rst): `make signoff` on a clean clone of
-c3c8671 (RTL 86455a5) at the pinned thread counts, whose views are committed in d4d29fa. Figures
-in the table below marked "release run" come from that run at d4d29fa; those marked "own" come
-from the same build's `make signoff`. Rows that still name ba7ce83 or 5e33291 are release 1.1's
-figures and were not remeasured on the seventh build. Earlier releases are listed under Releases.
+on its database ended SIGNOFF PASS, with 30 checks passing and nothing on the pending list. The
+database is the seventh build (runs/build_seventh.rst), which `make` rebuilds stage for stage from
+the frozen RTL (86455a5) and flow scripts at the pinned thread counts.
+
+Release 1.3 is not signed off yet. It is the block's first functional ECO, in which PATROL_LOG
+keeps the first uncorrectable patrol line and ID reads 0x1EC0_0101 (runs/eco_patrol_log.rst). A
+script copies the changed cones into release 1.2's database and routes only the touched nets,
+and its sign-off configuration is signoff/isernia_ecc_eco1.toml. On this session's build
+(`make signoff` at 86bda34, from a fresh build folder) every own check of the ECO passes, and its
+whole `signoff run --release` fails on routing (106 corner-spacing and end-of-line markers),
+drc (27 spacing markers on M2 to M4, all in the ECO's area, where the new wires meet the held
+ones) and record, and passes the other 28 checks, frozen, equiv and rtl among them (see the open
+items). These three are on signoff/pending. Release 1.2's configuration passes on the same
+build: SIGNOFF PASS, 30 checks passed. Figures in the table below
+name their run: "make signoff at 86bda34" is that build, whose runs of both configurations are in
+build/signoff. Where the ECO moved a figure, the row gives both.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| peak-workload throughput | at least 1000 lines per 1000 cycles | 1000 | signoff bench (+test=workload), whole run at ba7ce83 |
-| clean-line latency | at most 6 cycles | 6 | signoff bench (+test=clean), whole run at ba7ce83 |
-| iterative path rate | at most 12 cycles a line (8 + ceil(40 / CHIEN_POSITIONS) at 10 positions) | 12 | signoff bench (+test=failed_device), whole run at ba7ce83 |
-| retries of a random one-in-sixteen stream | under 1% of its extra-error lines | 0.6% | signoff bench (+test=random16), whole run at ba7ce83 |
+| peak-workload throughput | at least 1000 lines per 1000 cycles | 1000 | signoff bench (+test=workload), both configurations' runs, make signoff at 86bda34 |
+| clean-line latency | at most 6 cycles | 6 | signoff bench (+test=clean), both configurations' runs, make signoff at 86bda34 |
+| iterative path rate | at most 12 cycles a line (8 + ceil(40 / CHIEN_POSITIONS) at 10 positions) | 12 | signoff bench (+test=failed_device), both configurations' runs, make signoff at 86bda34 |
+| retries of a random one-in-sixteen stream | under 1% of its extra-error lines | 0.6% | signoff bench (+test=random16), both configurations' runs, make signoff at 86bda34 |
 | solver iteration | one cycle | asserted in the solver, checked by tests/solver | 86455a5 |
-| setup at SS with OCV, routed and extracted, both modes | no negative slack | +2.7 ps at SS in func (shift +274 ps); release 1.1 +2.5 ps | signoff slack, release run at d4d29fa |
-| hold at SS, TT and FF, routed and extracted, both modes | no negative slack | SS +36.4 ps, TT +26.2 ps, FF +10.65 ps in both modes, no register swapped to SLVT; release 1.1 FF +0.08 ps | signoff slack, release run at d4d29fa |
+| setup at SS with OCV, routed and extracted, both modes | no negative slack | release 1.2 +2.7 ps at SS in func (shift +274 ps); ECO +2.6 ps | signoff slack, release run at d4d29fa and make signoff at 86bda34 (both configurations) |
+| hold at SS, TT and FF, routed and extracted, both modes | no negative slack | release 1.2: SS +36.4 ps, TT +26.2 ps, FF +10.65 ps in both modes, no register swapped to SLVT; ECO FF +10.53 ps | signoff slack, release run at d4d29fa and make signoff at 86bda34 |
 | registers on port paths | within 5% of the period (44 ps) of the mean arrival; the tree aims at 30 ps | core_clk 22.8 ps at SS, 21.2 ps at TT, 22.2 ps at FF from the mean; reg_clk within 4.5 ps | signoff clocks, release run at d4d29fa; own flow-targets |
 | clock slew at the registers | at most 60 ps at TT | 54.2 ps at TT on the slowest of 17,313 clock pins | signoff clocks, release run at d4d29fa |
 | clock insertion delay | reported | core_clk 446.4 ps at SS, 292.4 ps at FF; reg_clk 138.4 and 84.8 ps (release 1.1: 411.2 and 271.9) | own flow-targets, seventh build |
 | transition | at most 320 ps | no pin over at SS, TT or FF (worst 282.1 ps at SS, 238.5 ps at TT, 244.4 ps at FF); the slew ECO stage found no net | signoff electrical, release run at d4d29fa |
-| hold buffers | as few as the tree allows | 8,611 (627.7 um2) at global route; third route 8,477 (618.0 um2), second route 16,481 (1,201.5 um2) | runs/route_fourth.rst, runs/scan_reorder.rst |
-| SLVT share | at most 28% of cells | 27.0% of 121,352 cells | own flow-targets, seventh build |
+| hold buffers | as few as the tree allows | 10,174 (741.8 um2) in release 1.2's final database; the ECO adds none | instances named hold* in 6_final.v, make signoff at 86bda34 |
+| SLVT share | at most 28% of cells | 27.0% of 121,352 cells; ECO 27.0% (32,807 of 121,356) | own flow-targets, make signoff at 86bda34 |
 | utilization | 48% of the free area at the start | 52.1% of the free area after the tree, repair and routing | own flow-targets, seventh build |
-| outline | `die_area_um2` at most 56,734 (the frozen 276.48 x 205.20 um box) | 56,734 | signoff goals, whole run at ba7ce83 |
+| outline | `die_area_um2` at most 56,734 (the frozen 276.48 x 205.20 um box) | 56,734 | signoff goals, both configurations, make signoff at 86bda34 |
 | routing | no violation, signals on M2 to M7, M8 and M9 power only | 0 violations after 7 iterations, 1,040,134 um of wire; signoff routing passes | signoff routing, release run at d4d29fa; runs/build_seventh.rst |
 | DRC and LVS | no class of error beyond a stock block's | drc and lvs pass | signoff drc, lvs, release run at d4d29fa |
-| static IR drop per rail at 1.25 times the peak workload's power | at most 3% | sign-off: VDD 0.80%, VSS 1.17% at its workload's power (73.1 mW), against its 2.4% there; own check (tests/power): VDD 9.13 mV 1.30%, VSS 11.60 mV 1.66% at 1.25 x 87.7 mW | signoff ir, release run at d4d29fa; own make test-power-ir, seventh build |
-| power at the peak workload | reported | sign-off: 73.1 mW at TT; own check at TT: 87.7 mW with the SRAMs at 3 mW each | signoff power, release run at d4d29fa; own make test-power-ir, seventh build |
-| cells | the corrected planned size, 98,888 logic cells from the first synthesis at 10 Chien positions (the specification's limit is 98,000) | 98,980 cells in sign-off's count (buffers and ties aside, size passes against its 147,000); 119,686 standard cells routed; 110,419 after synthesis | signoff size, whole run at ba7ce83 |
-| RTL against the netlist | every register, output and SRAM input equal | passes on the synthesized, scan-swap and final databases (0 of 17,309 registers and 0 of 838 SRAM inputs different; 443 of 53,903 points rest on random cycles) | signoff rtl, whole run at ba7ce83; runs/rtl_correspondence.rst |
-| gate simulation of the final netlist | every bench run passes | 22 of 22 (synthesized and final netlists); own gate bench 33 of 33 | signoff gatesim, whole run at ba7ce83; tests/gatesim at 5e33291 |
-| four-state simulation | no control output unknown after reset | passes on the RTL and on 6_final.v | tests/four_state at 5e33291 |
-| scan shift | every chain shifts | all 16 chains pass on 6_final.odb | tests/scan at 5e33291 |
+| static IR drop per rail at 1.25 times the peak workload's power | at most 3% | sign-off: VDD 0.80%, VSS 1.17% at its workload's power (73.1 mW), against its 2.4% there; own check (tests/power): VDD 9.13 mV 1.30%, VSS 11.60 mV 1.66% at 1.25 x 87.7 mW, the same on the ECO | signoff ir, release run at d4d29fa; own make test-power-ir, make signoff at 86bda34 |
+| power at the peak workload | reported | sign-off: 73.1 mW at TT on both; own check at TT: 87.7 mW with the SRAMs at 3 mW each, on both | signoff power, make signoff at 86bda34; own make test-power-ir, make signoff at 86bda34 |
+| cells | the corrected planned size, 98,888 logic cells from the first synthesis at 10 Chien positions (the specification's limit is 98,000) | 98,980 cells in sign-off's count (buffers and ties aside, size passes against its 147,000); 121,352 standard cells placed; 110,419 after synthesis | signoff size, release 1.2's configuration, make signoff at 86bda34 |
+| RTL against the netlist | every register, output and SRAM input equal | passes on both configurations (16,875 of 17,309 registers' next states and 1,148 of 1,148 outputs proved, the rest on random cycles); equiv of the ECO's final netlist against the patched RTL's netlist passes | signoff rtl and equiv, make signoff at 86bda34; runs/rtl_correspondence.rst |
+| gate simulation of the final netlist | every bench run passes | 22 of 22 on release 1.2, 24 of 24 on the ECO (synthesized and final netlists); own gate bench 33 of 33 on release 1.2 and 36 of 36 on the ECO | signoff gatesim and tests/gatesim, make signoff at 86bda34 |
+| four-state simulation | no control output unknown after reset | passes on the RTL and on both configurations' 6_final.v | tests/four_state, make signoff at 86bda34 |
+| scan shift | every chain shifts | all 16 chains pass on both configurations' 6_final.odb | tests/scan, make signoff at 86bda34 |
 | CI time | the specification aims at 20 minutes; a landing allows 180 | 14 min 24 s at 63a5e9e, `make ci` passing on a quiet machine, with the checks that need no flow running beside synthesis to placement (18 min 24 s at 558486c, run one after the other) | .ci/run on a clean checkout |
 
 ## Using the repository
@@ -55,14 +64,16 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's unit tests, the solver's unit test, the sign-off command's lock, design,
-bench, coverage and mutant checks and the four-state reset simulation on the RTL, and beside them
+bench, coverage and mutant checks on release 1.2's RTL and on ECO 1's patched copies, and the
+four-state reset simulation on the RTL, and beside them
 the flow through synthesis, floorplan, power grid, global placement, scan stitching and detailed
 placement, the floorplan and scan check, `signoff run --early` on the placed database, the scan
 shift simulation through every chain, and the four-state simulation on the synthesized netlist.
 
 | command | what it does |
 |---|---|
-| `make test` | model, solver and bench checks only |
+| `make test` | model, solver and bench checks only, of release 1.2 and of ECO 1 |
+| `make test-eco1-bench` | the patches of eco/ applied to copies in build/eco1, and sign-off's lock, design, bench, coverage and mutant checks of signoff/isernia_ecc_eco1.toml |
 | `make -f flow/flow.mk flow-place` | synthesis to detailed placement under build/flow |
 | `make -f flow/flow.mk flow-ir-grid` | the grid-only IR run |
 | `make -f flow/flow.mk flow-ir-placed` | the static drop of a placed or globally routed database (IR_ODB, by default the tree stage's) at a routed build's instance powers (IR_POWERS) |
@@ -72,11 +83,13 @@ shift simulation through every chain, and the four-state simulation on the synth
 | `make test-power-ir` | the own power and static IR check of the final database (tests/power) |
 | `make views` | the hand-off views in build/flow/views: GDS, netlist, SPEF at both corners, both SDCs, abstract LEF, Liberty at SS and FF (one corner a session), timing reports, IR reports, pin order, bump map and scan chain list |
 | `make -f flow/flow.mk flow-views-commit` | copies the built text views into views/ |
-| `make signoff` | the whole build to GDS, the scan shift simulation, the four-state simulation and the gate bench on the final netlist, the target report, power and IR, the views and their test, and the whole `signoff run` |
+| `make eco1-gds` | ECO 1 on release 1.2's final database: synthesis of the patched RTL, cone copy and placement, route of the touched nets, splice and repair, final database and GDS in build/eco1/flow (runs/eco_patrol_log.rst) |
+| `make eco1-views-commit` | copies ECO 1's built text views into eco/views/ |
+| `make signoff` | release 1.2's whole build to GDS and its checks (scan shift, four-state and gate bench on the final netlist, target report, power and IR, views and their test, `signoff run signoff/isernia_ecc.toml`), and beside them, once release 1.2's database exists, ECO 1's build and the same checks on its final database, ending with `signoff run signoff/isernia_ecc_eco1.toml --release`; it exits with success only when both pass |
 
 Each stage runs on a pinned number of threads (flow/flow.mk), those that built release 1.1: 8
 from synthesis through global route, and 12 for detailed routing, the slew ECO and footprint ECO
-stages, the final stage and the GDS. Routing results depend on the thread count, so make's
+stages, the final stage and the GDS. ECO 1's stages run on 12 threads, its synthesis on 8. Routing results depend on the thread count, so make's
 command line cannot change them.
 
 `make signoff` takes about six hours on this machine: synthesis to placement 25 minutes, the
@@ -104,7 +117,9 @@ needs a reason from a report, a review finding or a failing test.
 
 The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts as
 signed off), OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys with read_slang, Verilator,
-Icarus Verilog and Python 3.11. No package is installed from a registry.
+Icarus Verilog and Python 3.11. ECO 1's cone script needs z3 (the machine's /usr/bin/z3) to prove
+reused nets equal, and make applies its patches with GNU patch, which CI installs if it is missing.
+No package is installed from a registry.
 
 ## Contents
 
@@ -117,6 +132,7 @@ Icarus Verilog and Python 3.11. No package is installed from a registry.
 | flow/ | synthesis settings and the flow's own stages |
 | signoff/ | the sign-off configuration, the specification's limits and the pending list |
 | views/ | the committed text views for chip integration, each generated by `make views` |
+| eco/ | ECO 1: the RTL and testbench patches, its design description and its committed views |
 | doc/ | the specification, interface, design review and integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
 | tests/ | the solver unit test, the decode cases, and the own checks (scan, four-state, gate bench, power and IR, views) |
@@ -163,7 +179,23 @@ Icarus Verilog and Python 3.11. No package is installed from a registry.
 - flow/scan_stitch.tcl and flow/scan_reorder.tcl each hold a copy of the net-driver walk, and
   the corner loading is repeated in the tree, global route, ECO, slew ECO and final stages.
   Sharing them would change every stage's inputs and rebuild the block, so it was left for the
-  next build.
+  next build. ECO 1's repair and final stages repeat the corner loading again, and the repair
+  stage holds a copy of the footprint ECO's search for failing path cells, because the frozen
+  stages' scripts cannot change.
+- ECO 1 is not signed off. Its route holds every untouched net as special wires in a scratch
+  session, and the router does not keep corner-spacing and end-of-line rules against special
+  wires: sign-off's routing check finds 106 such markers and drc 27 spacing markers on M2 to M4,
+  all between the ECO's new wires and held ones in its area (make signoff at 86bda34,
+  signoff/pending). Holding the neighbours as regular fixed wires, or a second routing pass in
+  the real database over the ECO's area only, was not tried.
+- ECO 1's route is not timing-driven: with the new cells placed and taken in SLVT, setup was
+  -13.6 ps on its own extraction before one round of 23 SLVT swaps (runs/eco_patrol_log.rst).
+  Most of its 146 rerouted nets are the wide address and data nets that the copied gates read,
+  and the nets whose wires crossed the new cells on M1 or M2.
+- ECO 1 copies 15 gates where the logic change is two terms, because the patched module was
+  synthesized again and its new gates are matched to existing nets only where z3 proves them
+  equal. A cone script that also matched complemented nets, or a hand-written patch, would copy
+  fewer.
 - The four-state simulation on the RTL does not notice a register-port reset that is never
   applied, because an `if` on an unknown value takes its `else` branch in RTL simulation. The same
   run on a netlist does notice it, and CI and `make signoff` run both.
@@ -195,6 +227,7 @@ Icarus Verilog and Python 3.11. No package is installed from a registry.
 
 | release | commit | database | verdict of `signoff run --release` |
 |---|---|---|---|
+| 1.3 | not released | ECO 1 on release 1.2 (runs/eco_patrol_log.rst): PATROL_LOG keeps the first uncorrectable patrol line, ID 0x1EC0_0101 | SIGNOFF FAIL at 86bda34 (routing, drc, record), not signed off |
 | 1.2 | d4d29fa | seventh build (runs/build_seventh.rst), a clean checkout's `make signoff` | SIGNOFF PASS, 30 passed, 37 min 50 s |
 | 1.1 | b54c4dd | fifth route (runs/route_fifth.rst) | SIGNOFF PASS, 30 passed, 37 min 21 s |
 | 1.0 | 9e9f4c2 | fourth route (runs/route_fourth.rst) | SIGNOFF FAIL on the electrical check (2 pins over the slew limit at SS, 1 at TT), not signed off |
