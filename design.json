@@ -72,7 +72,8 @@
       "+test=learning",
       "+test=registers",
       "+test=resets",
-      "+test=contexts"
+      "+test=contexts",
+      "+test=patrol_log_first"
     ]
   },
   "spec": "doc/plan.rst",
