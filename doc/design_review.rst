@@ -8,8 +8,10 @@ budgets. A second reading of the plan found C1 to C3. The core reset change afte
 reviewed from the requirements, the plan and the change alone, which found R1, and the change that
 makes the RTL hold the registers that synthesis keeps was read the same way, which found R2.
 R3 gives the hazards of release 1.3's patrol log rule, and R4 corrects the reason given for the
-scheduler's hint rule, from a reading of the hint queue and the mark request in the RTL. Bench
-runs are named by their ``+test=`` value, and runs/ records by their topic.
+scheduler's hint rule, from a reading of the hint queue and the mark request in the RTL. R5 to R8
+are defects of release 1.3's RTL found at the ports, and R9 is the reading of every other
+fixed-priority pick that followed them. Bench runs are named by their ``+test=`` value, and runs/
+records by their topic.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +236,56 @@ runs are named by their ``+test=`` value, and runs/ records by their topic.
      - learning in release 1.3's bench, with a phase that sends a hint at every edge on one
        subchannel across a learned mark write. The queue and port arbitration of
        ``isernia_context`` and the mark request of ``isernia_learning`` were read
+   * - R5
+     - serious
+     - The learning unit accepted events once its own 128-cycle counter sweep ended, while the
+       256-cycle mark table sweep still ran. Class-2 lines that finished in between were
+       counted, and with THRESHOLD 1 they wrote a mark that the sweep then kept.
+     - Events wait for the block's init_done, the AND of both sweeps.
+     - learning_init_sweep (five class-2 lines finishing between cycle 145 and 230 of the
+       sweep, COUNT0 and MARK1 read back as 0), and the reference model's sweep tests.
+   * - R6
+     - serious
+     - The request and drain picks of the scrub queue took the lowest slot, and allocation
+       refills the lowest free slot. A low slot that is freed, allocated, requested and ready
+       again won every pick. With PATROL_INTERVAL below 4, or a slow ``pr_ready`` or
+       ``sw_ready``, higher slots were never requested or drained, so their addresses were
+       never scrubbed and an uncorrectable line never reached STATUS.
+     - Both picks go round robin from the slot last taken, each with its own pointer. The
+       picks are registered a cycle ahead, and the slot that a handshake holds is left out,
+       so that the pick stays off the macro enable and address paths.
+     - patrol_request_order and scrub_drain_order, and the reference model's scrub tests.
+   * - R7
+     - serious
+     - A finished slow-path result took R4 only in a cycle without a full-rate demand line.
+       Under returns at every edge, which the interface allows, a result waited until the
+       returns paused (3,006 cycles in the failing case).
+     - A result that has waited 256 cycles takes R4, and the demand line of that cycle gives
+       way and leaves later as a retry. The limit lies above the peak workload's longest wait
+       (156 cycles in random16's 64,000 lines), so that marked-device lines do not retry there.
+     - result_wait, random16 (no marked-device line retries), and the reference model's
+       pipeline tests.
+   * - R8
+     - serious
+     - Pending tags left only in a cycle in which R4 held no line, lowest tag first. After a
+       credit hold under returns at every edge, they waited until the returns stopped
+       (2,820 cycles and more).
+     - Pending tags leave round robin, and one leaves at the latest 16 cycles with a credit
+       after the last. It goes ahead of the FIFO's head while R4's line joins the FIFO, or,
+       with the FIFO full, joins the FIFO in place of R4's line, whose tag becomes pending.
+     - retry_wait. The reference model has no output FIFO, so the pending rules are checked
+       at the ports only.
+   * - R9
+     - minor
+     - Every other fixed-priority pick was read for starvation under the interface's rules.
+     - None needed a change. Allocation may take any free slot, because free slots are
+       alike. Allocation can hold the address macros only while slots are free, and each
+       refill needs a request first, so requests and drains get the port. A corrected patrol
+       write goes ahead of the drain at most once a slow-path result. The slow path starts
+       and releases its entries oldest first. Learning events come at most once a solver
+       interval, so a counter register access starts between them. On the mark tables,
+       hints go first, and the scheduler's two-edge rule leaves the port free at every other
+       edge for mark writes and register accesses. A learned mark goes to the lowest device
+       at THRESHOLD, and the region's lines then carry the mark and stop counting.
+     - Read from the RTL of ``isernia_scrub``, ``isernia_slow_path``, ``isernia_learning`` and
+       ``isernia_context``. No test covers the reading itself.

@@ -191,24 +191,36 @@ that ``cl_data`` bit 32b + q equals ``rr_data`` bit 40b + q.
    * - 4
      - retry
      - as received when the slow path was full at R4, all zero for a retry from the pending
-       map. The requester ignores it.
+       map. The requester ignores it and reads the line again.
 
 Output rules
 ~~~~~~~~~~~~
 
-At most one line is offered to the output in each cycle, chosen in this order:
+One line at most enters R4 for the output in each cycle. A full-rate demand line takes R4,
+and a finished slow-path demand result takes it in a cycle without one. Results take R4 in
+the order they finished. A result that has waited 256 cycles takes R4 in that 256th cycle even
+from a full-rate demand line, and that line gives way. Its data is discarded and its tag's bit
+is set in the 64-bit pending map.
 
-#. a full-rate demand line at R4,
-#. the oldest finished slow-path demand result, in a cycle in which R4 holds no full-rate
-   demand line,
-#. the lowest tag in the pending map, as a retry line, when the FIFO has room.
+The line in R4 is offered to the output register. It goes straight in when the FIFO is empty
+and a credit is available. Otherwise it joins the tail of the FIFO. Whenever the FIFO holds a
+line and a credit is available, its head leaves. The FIFO holds 4 lines, and a line finds it
+full when it holds 4 and its head does not leave in that cycle. A demand line that finds it
+full is not lost. Its data is discarded, its tag's bit is set in the pending map, and the tag
+leaves later as a retry line.
 
-An offered line goes straight into the output register when the FIFO is empty and a credit is
-available. Otherwise it joins the tail of the FIFO. Whenever the FIFO holds a line and a credit
-is available, its head leaves. The FIFO holds 4 lines, and a line finds it full when it holds
-4 and its head does not leave in that cycle. A demand line that finds it full is not lost. Its
-data is discarded, its tag's bit is set in the 64-bit pending map, and the tag leaves later as
-a retry line. The order between different tags is free.
+A pending tag is offered as a retry line, in the same way as a line in R4, in a cycle in which
+R4 holds no line. Pending tags leave in round-robin order. The next one is the lowest pending
+tag above the tag that left last, or the lowest pending tag when none is above it. While the
+map is not empty, a pending tag also leaves at the latest in the 16th cycle with a credit
+available after the last one left, or after the map filled, even when R4 holds a line. In that
+cycle the tag goes to the output register ahead of the FIFO's head and R4's line joins the
+FIFO. With the FIFO full, the tag joins the FIFO instead, and R4's line is discarded and its
+tag's bit set in the map.
+
+These rules bound every wait while a line arrives at every edge. With credits available, a
+finished result takes R4 within 256 cycles of the result ahead of it, and a pending tag leaves
+within 64 x 16 + 4 = 1,028 cycles with a credit available.
 
 A clean demand line sampled on ``rr_*`` at edge n is sampled on ``cl_*`` at edge n+6 when the
 FIFO is empty and a credit is available.
@@ -283,19 +295,24 @@ With ``patrol_enable`` set, a slot is allocated at most once every PATROL_INTERV
 only while a slot is free. Allocation takes the lowest free slot and the next patrol address.
 The address starts at zero after a core reset and advances with the column fastest (0 to
 127), then bank, rank, subchannel and row, and wraps after row 2^18 - 1. Slots waiting to be
-requested, new or repeated, are offered lowest slot first. Clearing ``patrol_enable`` stops
+requested, new or repeated, are offered in round-robin slot order. The next one is the lowest
+waiting slot above the slot last offered, or the lowest waiting slot when none is above it.
+After a core reset the first offer goes to the lowest waiting slot. A waiting slot is therefore
+offered before any other slot is offered twice. Clearing ``patrol_enable`` stops
 allocation only. Outstanding slots still finish, repeat and drain.
 
 Each patrol line's class decides its outcome. Class 0 or 1 frees the slot. Class 2 makes the
-slot ready, and ready slots are offered on ``sw_*`` lowest slot first, once each. The slot is
+slot ready, and ready slots are offered on ``sw_*``, once each. The slot is
 freed when its write is taken. Class 3 frees the slot without a write, counts the line in
 UNCORRECTABLE_COUNT and sets STATUS.patrol_uncorrectable. The line is written to PATROL_LOG
 only if that bit was 0, or is cleared in the same cycle (see `Registers`_). Class 4 offers the
 same slot and address again on ``pr_*``. A patrol line never leaves on ``cl_*``.
 
-An uncorrectable slot reaches STATUS and PATROL_LOG once the drain has read its address, in turn
-with the ready slots and lowest slot first. When two uncorrectable slots wait for the drain at
-once, the lower slot is logged first.
+Ready and uncorrectable slots are drained in round-robin slot order, with a pointer of their
+own. The next drain reads the lowest such slot above the slot last drained, or the lowest such
+slot when none is above it. A slot waiting for the drain is therefore drained before any other
+slot is drained twice. An uncorrectable slot reaches STATUS and PATROL_LOG when the drain reads
+its address, so of two uncorrectable slots the one drained first is logged first.
 
 Register port
 -------------
@@ -477,7 +494,8 @@ that arrives after your PATROL_LOG read and before the clear is counted but not 
 
 A mark word has index i = {rank[1:0], bank[4:0], region[2]}. Its byte region[1:0] holds the
 valid bit in bit 7, zero in bits 6:4 and the device in bits 3:0. A register write stores the
-whole word as written. A valid mark whose device is 10 to 15 is treated as no mark.
+whole word as written. A lookup reads only bit 7 and bits 3:0. A valid mark whose device is 10
+to 15 is treated as no mark.
 
 A counter word has index w = {rank[1:0], bank[4:0]}, and device d counts in bits 6d+5 to 6d.
 A write to either half is a read-merge-write that keeps the other half. Bits 63:60 are unused
@@ -526,7 +544,8 @@ Requests that meet
        performed, before ``rg_ack`` rises. With the bit set, a line at an earlier edge is
        counted but not logged. The first line at that edge or later is logged.
    * - init sweep and hints or table registers
-     - Hints resolve to no mark, table registers wait, and learning counts nothing.
+     - Hints resolve to no mark and table registers wait until their table's sweep ends.
+       Learning counts nothing until both sweeps have ended, 256 cycles after the reset.
    * - several devices reach THRESHOLD in one update
      - Only the lowest is marked and has its counter written 0.
    * - scrub data write and drain read
@@ -539,6 +558,12 @@ Requests that meet
      - The return is dropped.
    * - line and zero credits
      - The line waits in the FIFO. If the FIFO is full, the pending map takes the tag.
+   * - finished result and full-rate demand lines at every edge
+     - The result takes R4 after 256 cycles of waiting, and the demand line of that cycle
+       leaves later as a retry.
+   * - pending tags and lines at every edge
+     - A pending tag leaves within 16 cycles with a credit after the last one, ahead of the
+       line in R4, which joins the FIFO.
    * - two hints for one tag
      - The later one holds the context.
    * - return and its hint less than 8 edges apart

@@ -79,8 +79,7 @@ order of the table. A marked line whose 16 syndromes are all zero is therefore c
      - marked device corrected
    * - 2
      - corrected
-     - Otherwise, when both solvers find as many roots in the 40 positions as their
-       locator degree.
+     - Otherwise, when neither solver fails.
      - slow path
      - corrected
    * - 3
@@ -90,8 +89,9 @@ order of the table. A marked line whose 16 syndromes are all zero is therefore c
      - as received
    * - 4
      - retry
-     - The line needs the slow path while its buffer has no free or finished entry, or a
-       demand line finds the output FIFO full.
+     - The line needs the slow path while its buffer has no free or finished entry, a
+       demand line finds the output FIFO full, or a demand line gives way at R4 to a result
+       that has waited 256 cycles.
      - full rate
      - as received, or zero
 
@@ -215,12 +215,17 @@ A line for the slow path takes a free buffer entry, or else the entry of the old
 demand result, which leaves in the new line's bubble. An entry holds the 512 data bits, the
 syndromes of both codewords, the tag and the context (about 660 flops, about 800 cells). The
 solvers take waiting entries oldest first. A finished demand result leaves in the next bubble,
-which is a cycle in which R4 holds no full-rate demand line for the output. A finished patrol
-result goes to the scrub unit at once and frees its entry.
+which is a cycle in which R4 holds no full-rate demand line for the output. Finished results
+leave in the order they finished. A result that has waited 256 cycles takes R4 even from a
+full-rate demand line, whose tag then leaves later as a retry (see the output rules in
+*Isernia-ECC ports and registers*), so that a stream of returns at every edge cannot hold a
+result back. A finished patrol result goes to the scrub unit at once and frees its entry.
 
 The buffer is full only when every entry is still unfinished, and only then does a line get
-class 4 at R4. The solvers therefore keep their rate however many lines need them. At
-the peak workload the output delivers one line per cycle once the first result is waiting.
+class 4 at R4. The solvers therefore keep their rate however many lines need them. With every
+sixteenth line carrying an extra error, the output delivers one line per cycle once the first
+result is waiting. When extra-error lines come closer together, as they do in a random stream,
+a bubble can find no finished result and leave a cycle without a line. No line is lost.
 
 The buffer started at four entries (parameter ``DEPTH`` of ``isernia_slow_path``). The
 reference model runs a stream behind a marked device in which a random one line in sixteen
@@ -245,7 +250,9 @@ error values. The Forney step may be pipelined behind the search, which adds lat
 occupancy. A solver fails when the number of roots found in the 40 positions differs from
 the locator degree, or when that degree disagrees with the length that the array's k
 register implies (2 x degree + k must equal 8, or 12 with a mark). The second test stops a
-few uncorrectable codewords whose roots all lie in range from passing as corrected. Each solver takes one codeword every 8 + ceil(40 / CHIEN_POSITIONS)
+few uncorrectable codewords whose roots all lie in range from passing as corrected. A solver
+also fails when its locator degree is above 4, or above 6 with a mark. Each solver takes one
+codeword every 8 + ceil(40 / CHIEN_POSITIONS)
 cycles, and ``ready`` rises again so that back-to-back starts keep exactly that interval.
 
 .. list-table::
@@ -316,8 +323,10 @@ edge keeps the queue from emptying. The state of each scrub slot (free, request,
 ready, failed) is kept in flops, and the address macros are written only at allocation.
 
 After a core reset an init sweep writes zero to every word, 256 cycles for the mark tables
-and 128 for the counters, both subchannels in parallel. Until the sweep ends, hints resolve to
-no mark, register accesses to the tables wait, and learning is off.
+and 128 for the counters, both subchannels in parallel. Register accesses to a table wait
+until its own sweep ends. Hints resolve to no mark until the mark tables' sweep ends, and
+learning counts nothing until both sweeps have ended, 256 cycles after the reset. A line that
+finishes earlier is not counted.
 
 Learning
 --------
@@ -328,10 +337,10 @@ a single soft error read again and again never marks a healthy device. One read-
 of the counter word updates every device that counts. A line counts when its solvers finish,
 even if a full FIFO later turns it into a retry.
 
-When a new count reaches THRESHOLD, the lowest such device is marked in the line's region if
-that byte has no valid mark yet, and its counter is written 0. Another device that reaches
-THRESHOLD in the same update keeps its count until its next update. A mark is written by a
-read-merge-write that writes only when the freshly read byte is empty. THRESHOLD = 0 stops
+When the new count of a counting device is THRESHOLD or more, the lowest such device is marked
+in the line's region, by a read-merge-write of the mark word that writes the mark only when
+bit 7 of the freshly read byte is 0. The counter is written 0 either way. Another device at
+THRESHOLD or more in the same update keeps its count until its next update. THRESHOLD = 0 stops
 marking while the counters keep counting, and ``learning_enable`` = 0 stops both. A line
 without a live context (see *Isernia-ECC ports and registers*) is not counted. A learned mark does not change
 lines whose context was already looked up.
@@ -342,8 +351,11 @@ Patrol and scrub
 With ``patrol_enable`` set, the generator allocates the lowest free slot at most once every
 PATROL_INTERVAL cycles. It writes the slot's address to the address macros and advances the
 address with the column fastest (0 to 127), then bank, rank, subchannel and row, wrapping
-after row 2^18 - 1. Slots waiting to be requested go out on ``pr_*`` lowest slot first, with
-``pr_tag`` = slot, and their returns carry tag 64 + slot.
+after row 2^18 - 1. Slots waiting to be requested go out on ``pr_*`` in round-robin slot
+order, with ``pr_tag`` = slot, and their returns carry tag 64 + slot. The next request takes
+the lowest waiting slot above the slot last requested, or the lowest waiting slot when none is
+above it, so a waiting slot is requested before any other slot is requested twice. A lowest-first
+pick would let a freed low slot, allocated again at once, win every turn.
 
 .. list-table::
    :header-rows: 1
@@ -355,14 +367,18 @@ after row 2^18 - 1. Slots waiting to be requested go out on ``pr_*`` lowest slot
      - The slot is freed. A marked device is not repaired by a write.
    * - 2
      - The corrected 512 bits go to the scrub data macros and the slot becomes ready.
-       Ready slots drain on ``sw_*`` lowest slot first, and the slot is freed when the write
-       is taken.
+       Ready slots drain on ``sw_*`` and the slot is freed when the write is taken.
    * - 3
      - The slot is freed, UNCORRECTABLE_COUNT counts it and STATUS.patrol_uncorrectable is
        set. PATROL_LOG takes its address only if that bit was 0 or is cleared in the same
        cycle.
    * - 4
      - The slot is requested again on ``pr_*`` with the same tag and address.
+
+Ready and uncorrectable slots are drained in round-robin slot order, with a pointer of their
+own, in the same way as the requests. A slot waiting for the drain is therefore drained before
+any other slot is drained twice. An uncorrectable slot reaches STATUS and PATROL_LOG when the
+drain reads its address.
 
 A patrol return whose slot is not waiting is dropped at R1 and treated as no transfer.
 
@@ -939,5 +955,9 @@ and its record goes in runs/.
 
 Release 1.3 changes two things in ``isernia_registers`` of 86455a5, the enable of the
 PATROL_LOG clock gate and the ID constant, so that the log keeps the first uncorrectable
-patrol line (see `Patrol and scrub`_ and design review finding R3). No register is added or
-removed, and the change is made by an ECO on release 1.2's routed database.
+patrol line (see `Patrol and scrub`_ and design review finding R3). Release 1.4 holds that
+change and mends four defects found at the ports (design review findings R5 to R8). Learning
+waits for both init sweeps, the scrub queue requests and drains its slots round robin, a
+finished result waits at most 256 cycles for R4, and a pending tag at most 16 cycles with a
+credit after the last. These add about 40 registers in four units, so release 1.4 is a new
+run of the whole flow on the same outline, floorplan and settings, not an ECO.

@@ -21,7 +21,8 @@ def retry_permille(depth, chien_positions, lines, start_delay, done_delay,
     for seed in SEEDS:
         model = pipeline.SlowPath(depth, chien_positions, start_delay, latency)
         stats = model.run(stream(lines, seed))
-        if stats.lines != lines or sum(1 for o in stats.outputs if o) != lines:
+        sent = sum(1 for o in stats.outputs if o) + len(stats.displaced)
+        if stats.lines != lines or sent != lines:
             raise RuntimeError("a line was lost or sent twice")
         slow += stats.slow_lines
         retries += stats.retries

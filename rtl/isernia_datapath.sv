@@ -44,6 +44,9 @@ module isernia_datapath (
   input  logic [511:0] result_data,
   output logic         result_take,
 
+  output logic         line_retry_valid,
+  output logic [5:0]   line_retry_tag,
+
   output logic         line_valid,
   output logic [5:0]   line_tag,
   output logic [2:0]   line_status,
@@ -195,9 +198,10 @@ module isernia_datapath (
       r3_syndrome_half <= syndromes[64*codeword +: 64];
     end
 
-    // Result data is zero unless taken, so an OR merges it.
+    // Select the result here, where result_take reaches 256 bits, rather than gate every entry of
+    // the slow path with it.
     always_ff @(posedge r4_gated_clock[codeword]) begin
-      r4_half <= (corrected_data[256*codeword +: 256] & {256{!result_take}}) | result_data[256*codeword +: 256];
+      r4_half <= result_take ? result_data[256*codeword +: 256] : corrected_data[256*codeword +: 256];
     end
 
     assign r1_data[256*codeword +: 256]    = r1_half;
@@ -241,9 +245,40 @@ module isernia_datapath (
 
   // Fill a free output slot with a finished slow-path result
   // The slot is free unless a demand line stays on the full-rate path, so a divert always
-  // frees it for the oldest finished result.
-  assign result_take = result_valid && !(full_rate && demand);
+  // frees it for the oldest finished result. A result that has waited 256 cycles takes the slot
+  // anyway, and the demand line at R3 leaves later as a retry, to bound the wait under a stream
+  // of returns at every edge. The peak workload's results wait up to about 160 cycles.
+  logic [7:0] result_wait;
+  logic       result_due;
+  logic       displace;
+
+  assign result_due  = result_wait == 8'd255;
+  assign result_take = result_valid && (!(full_rate && demand) || result_due);
+  assign displace    = result_take && full_rate && demand;
   assign line_load   = (full_rate && demand) || result_take;
+
+  always_ff @(posedge clock) begin
+    if (reset || !result_valid || result_take) begin
+      result_wait <= '0;
+    end else begin
+      result_wait <= result_wait + 8'd1;
+    end
+  end
+
+  // Hand a displaced line's tag to the retry map
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      line_retry_valid <= 1'b0;
+    end else begin
+      line_retry_valid <= displace;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (displace) begin
+      line_retry_tag <= r3_tag[5:0];
+    end
+  end
 
   // Rank R4
   always_ff @(posedge clock) begin

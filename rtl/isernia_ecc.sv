@@ -259,6 +259,8 @@ module isernia_ecc #(
   logic [5:0]   line_tag;
   logic [2:0]   line_status;
   logic [511:0] line_data;
+  logic         line_retry_valid;
+  logic [5:0]   line_retry_tag;
   logic         fast_return_valid;
   logic [5:0]   fast_return_slot;
   logic [2:0]   fast_return_status;
@@ -301,6 +303,8 @@ module isernia_ecc #(
     .result_status       (result_status),
     .result_data         (result_data),
     .result_take         (result_take),
+    .line_retry_valid    (line_retry_valid),
+    .line_retry_tag      (line_retry_tag),
     .line_valid          (line_valid),
     .line_tag            (line_tag),
     .line_status         (line_status),
@@ -404,6 +408,8 @@ module isernia_ecc #(
     .line_tag     (line_tag),
     .line_status  (line_status),
     .line_data    (line_data),
+    .line_retry_valid (line_retry_valid),
+    .line_retry_tag   (line_retry_tag),
     .credit       (credit),
     .extra_credit (extra_credit),
     .cl_valid     (cl_valid),
@@ -430,6 +436,7 @@ module isernia_ecc #(
     .scan_enable       (scan_en),
     .learning_enable   (learning_enable),
     .threshold         (threshold),
+    .table_init_done   (context_init_done),
     .event_valid       (event_valid),
     .event_sub         (event_sub),
     .event_rank        (event_rank),

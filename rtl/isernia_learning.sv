@@ -8,6 +8,8 @@ module isernia_learning (
   input  logic        learning_enable,
   input  logic [5:0]  threshold,
 
+  input  logic        table_init_done,
+
   input  logic        event_valid,
   input  logic        event_sub,
   input  logic [1:0]  event_rank,
@@ -77,8 +79,10 @@ module isernia_learning (
   logic   event_start;
   logic   buffer_clock;
 
-  // Take only events with a flagged device, after the sweep, and drop one that finds the buffer full.
-  assign event_accept = event_valid && learning_enable && init_done && (|event_devices) && (!buffer_valid || event_start);
+  // Take only events with a flagged device, after both the counter and the mark table sweeps, and
+  // drop one that finds the buffer full. The mark table sweep is the longer one.
+  assign event_accept = event_valid && learning_enable && init_done && table_init_done && (|event_devices)
+                        && (!buffer_valid || event_start);
   assign event_start  = buffer_valid && state == IDLE && !sweep_active && !register_merge;
 
   always_ff @(posedge clock) begin

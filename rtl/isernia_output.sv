@@ -10,6 +10,8 @@ module isernia_output #(
   input  logic [5:0]   line_tag,
   input  logic [2:0]   line_status,
   input  logic [511:0] line_data,
+  input  logic         line_retry_valid,
+  input  logic [5:0]   line_retry_tag,
   input  logic         credit,
   output logic         extra_credit,
   output logic         cl_valid,
@@ -41,11 +43,18 @@ module isernia_output #(
   logic [63:0]  pending;
   logic         pending_any;
   logic [5:0]   pending_tag;
+  logic [5:0]   pending_last;
+  logic [3:0]   pending_wait;
+  logic         pending_due;
 
   logic         candidate_valid;
   logic [5:0]   candidate_tag;
   logic [2:0]   candidate_status;
 
+  logic         line_first;
+  logic         force_pending;
+  logic         send_pending;
+  logic         swap;
   logic         send_head;
   logic         send_direct;
   logic         push;
@@ -58,35 +67,53 @@ module isernia_output #(
   logic         direct_select;
   logic [1:0]   output_gated_clock;
 
-  // Find lowest pending tag
-  always_comb begin
-    pending_tag = '0;
+  // Pick the next pending tag round robin
+  function automatic logic [5:0] lowest_tag(input logic [63:0] tags);
+    lowest_tag = '0;
     for (int tag = 63; tag >= 0; tag--) begin
-      if (pending[tag]) begin
-        pending_tag = 6'(tag);
+      if (tags[tag]) begin
+        lowest_tag = 6'(tag);
       end
     end
+  endfunction
+
+  always_comb begin
+    logic [63:0] above;
+    for (int tag = 0; tag < 64; tag++) begin
+      above[tag] = pending[tag] && 6'(tag) > pending_last;
+    end
+    pending_tag = (|above) ? lowest_tag(above) : lowest_tag(pending);
   end
 
   assign pending_any = |pending;
+  assign pending_due = pending_wait == 4'd15;
 
-  // Pick this cycle's line
-  assign candidate_valid  = line_valid || pending_any;
-  assign candidate_tag    = line_valid ? line_tag : pending_tag;
-  assign candidate_status = line_valid ? line_status : 3'd4;
-
-  // Decide where the line goes
+  // Force a pending tag out after 16 cycles with a credit
+  // The tag leaves ahead of R4's line, which enters the queue. With the queue full, the tag enters
+  // the queue instead and the line's tag becomes pending, because lines at every edge leave no
+  // cycle without a line.
   assign credit_available = (credits != '0) || credit;
   assign queue_empty      = queue_count == '0;
-  assign send_head        = !queue_empty && credit_available;
-  assign send_direct      = queue_empty && credit_available && candidate_valid;
-  assign queue_room       = (queue_count != 3'(DEPTH)) || send_head;
-  assign push             = candidate_valid && !send_direct && queue_room;
-  assign take_pending     = !line_valid && pending_any && (send_direct || push);
-  assign drop             = line_valid && !send_direct && !queue_room;
+  assign force_pending    = pending_any && pending_due && line_valid && credit_available;
+  assign send_pending     = force_pending && (queue_count != 3'(DEPTH));
+  assign swap             = force_pending && (queue_count == 3'(DEPTH));
+
+  // Pick this cycle's line
+  assign line_first       = line_valid && !swap;
+  assign candidate_valid  = line_valid || pending_any;
+  assign candidate_tag    = line_first ? line_tag : pending_tag;
+  assign candidate_status = line_first ? line_status : 3'd4;
+
+  // Decide where the line goes
+  assign send_head    = !queue_empty && credit_available && !send_pending;
+  assign send_direct  = queue_empty && credit_available && candidate_valid && !send_pending;
+  assign queue_room   = (queue_count != 3'(DEPTH)) || send_head;
+  assign push         = send_pending || (candidate_valid && !send_direct && queue_room);
+  assign take_pending = send_pending || (!line_first && pending_any && (send_direct || push));
+  assign drop         = line_valid && (swap || (!send_direct && !send_pending && !queue_room));
 
   // Track credits
-  assign credit_sum = (CREDIT_WIDTH + 1)'(credits) + (CREDIT_WIDTH + 1)'(credit) - (CREDIT_WIDTH + 1)'(send_head || send_direct);
+  assign credit_sum = (CREDIT_WIDTH + 1)'(credits) + (CREDIT_WIDTH + 1)'(credit) - (CREDIT_WIDTH + 1)'(send_head || send_direct || send_pending);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -112,6 +139,26 @@ module isernia_output #(
       if (drop) begin
         pending[line_tag] <= 1'b1;
       end
+      if (line_retry_valid) begin
+        pending[line_retry_tag] <= 1'b1;
+      end
+    end
+  end
+
+  // Track the last pending tag and the wait for the next
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      pending_last <= 6'd63;
+    end else if (take_pending) begin
+      pending_last <= pending_tag;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset || !pending_any || take_pending) begin
+      pending_wait <= '0;
+    end else if (credit_available && !pending_due) begin
+      pending_wait <= pending_wait + 4'd1;
     end
   end
 
@@ -159,7 +206,7 @@ module isernia_output #(
       if (queue_write[entry]) begin
         queue_tag[entry]    <= candidate_tag;
         queue_status[entry] <= candidate_status;
-        queue_blank[entry]  <= !line_valid;
+        queue_blank[entry]  <= !line_first;
       end
     end
 
@@ -168,9 +215,20 @@ module isernia_output #(
 
   // Load output register
   // A pending retry carries no data, so the data select leaves its cl_data all zero.
-  assign output_tag    = send_head ? queue_tag[queue_head] : candidate_tag;
-  assign output_status = send_head ? queue_status[queue_head] : candidate_status;
-  assign direct_select = !send_head && line_valid;
+  always_comb begin
+    if (send_pending) begin
+      output_tag    = pending_tag;
+      output_status = 3'd4;
+    end else if (send_head) begin
+      output_tag    = queue_tag[queue_head];
+      output_status = queue_status[queue_head];
+    end else begin
+      output_tag    = candidate_tag;
+      output_status = candidate_status;
+    end
+  end
+
+  assign direct_select = !send_head && !send_pending && line_valid;
 
   always_comb begin
     output_data = line_data & {512{direct_select}};
@@ -183,12 +241,12 @@ module isernia_output #(
     if (reset) begin
       cl_valid <= 1'b0;
     end else begin
-      cl_valid <= send_head || send_direct;
+      cl_valid <= send_head || send_direct || send_pending;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (send_head || send_direct) begin
+    if (send_head || send_direct || send_pending) begin
       cl_tag[5:0] <= output_tag;
       cl_status   <= output_status;
     end
@@ -197,7 +255,7 @@ module isernia_output #(
   for (genvar half = 0; half < 2; half++) begin : output_half
     isernia_clock_gate gate (
       .clock       (clock),
-      .enable      (send_head || send_direct),
+      .enable      (send_head || send_direct || send_pending),
       .test_enable (scan_enable),
       .gated_clock (output_gated_clock[half])
     );

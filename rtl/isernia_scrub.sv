@@ -58,6 +58,9 @@ module isernia_scrub (
   } handshake_state_t;
 
   slot_state_t [63:0] slot_state;  // packed, so that synthesis keeps its registers by name
+  handshake_state_t issue_state;
+  // Keep the binary encoding, so that the netlist's state registers are the RTL's.
+  (* fsm_encoding = "none" *) handshake_state_t drain_state;
 
   logic [63:0] slot_free;
   logic [63:0] slot_issue;
@@ -70,27 +73,68 @@ module isernia_scrub (
     assign slot_drain[slot]   = slot_state[slot] == READY || slot_state[slot] == FAILED;
   end
 
-  // Pick the lowest slot of each kind
+  // Pick slots
+  // Requests and drains go round robin from the slot last taken. A lowest-first pick would let a
+  // low slot that is freed and allocated again win every turn.
 
-  logic [5:0] free_slot;
-  logic [5:0] issue_slot;
-  logic [5:0] drain_slot;
+  logic [5:0]  free_slot;
+  logic [5:0]  issue_slot;
+  logic [5:0]  drain_slot;
+  logic        issue_slot_valid;
+  logic        drain_slot_valid;
+  logic        drain_slot_ready;
+  logic [5:0]  issue_held_slot;
+  logic [5:0]  drain_held_slot;
+  logic [63:0] issue_candidates;
+  logic [63:0] drain_candidates;
+  logic [63:0] slot_ready;
+  logic [5:0]  issue_next;
+  logic [5:0]  drain_next;
 
-  always_comb begin
-    free_slot  = '0;
-    issue_slot = '0;
-    drain_slot = '0;
+  function automatic logic [5:0] lowest_slot(input logic [63:0] slots);
+    lowest_slot = '0;
     for (int slot = 63; slot >= 0; slot--) begin
-      if (slot_free[slot]) begin
-        free_slot = 6'(slot);
-      end
-      if (slot_issue[slot]) begin
-        issue_slot = 6'(slot);
-      end
-      if (slot_drain[slot]) begin
-        drain_slot = 6'(slot);
+      if (slots[slot]) begin
+        lowest_slot = 6'(slot);
       end
     end
+  endfunction
+
+  function automatic logic [5:0] next_slot(input logic [63:0] slots, input logic [5:0] last);
+    logic [63:0] above;
+    for (int slot = 0; slot < 64; slot++) begin
+      above[slot] = slots[slot] && 6'(slot) > last;
+    end
+    next_slot = (|above) ? lowest_slot(above) : lowest_slot(slots);
+  endfunction
+
+  assign free_slot = lowest_slot(slot_free);
+
+  // Register the request and drain picks
+  // The picks are made a cycle ahead to keep them off the macro enable and address paths. A slot
+  // leaves the request or drain set only while its handshake holds it, so the held slot is left
+  // out until the handshake ends and a registered pick is never stale. A newly waiting slot can
+  // be seen a cycle late.
+  for (genvar slot = 0; slot < 64; slot++) begin : slot_candidate
+    assign issue_candidates[slot] = slot_issue[slot] && !(issue_state != IDLE && issue_held_slot == slot);
+    assign drain_candidates[slot] = slot_drain[slot] && !(drain_state != IDLE && drain_held_slot == slot);
+    assign slot_ready[slot]       = slot_state[slot] == READY;
+  end
+
+  assign issue_next = next_slot(issue_candidates, issue_held_slot);
+  assign drain_next = next_slot(drain_candidates, drain_held_slot);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      issue_slot_valid <= 1'b0;
+      drain_slot_valid <= 1'b0;
+    end else begin
+      issue_slot_valid <= |issue_candidates;
+      drain_slot_valid <= |drain_candidates;
+    end
+    issue_slot       <= issue_next;
+    drain_slot       <= drain_next;
+    drain_slot_ready <= slot_ready[drain_next];
   end
 
   // Patrol interval and address generator, column fastest, then bank, rank, subchannel and row
@@ -115,9 +159,6 @@ module isernia_scrub (
 
   // Address macros, written once per allocation
 
-  handshake_state_t issue_state;
-  // Keep the binary encoding, so that the netlist's state registers are the RTL's.
-  (* fsm_encoding = "none" *) handshake_state_t drain_state;
   logic             issue_read;
   logic             drain_read;
   logic             data_write;
@@ -130,16 +171,22 @@ module isernia_scrub (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Give a corrected return the data macros ahead of the drain, because returns cannot be stalled
-  assign data_write = slow_return_valid && slot_waiting[slow_return_slot] && slow_return_status == 3'd2;
-  assign issue_read = !allocate && issue_state == IDLE && (|slot_issue);
-  assign drain_read = !allocate && !issue_read && !data_write && drain_state == IDLE && (|slot_drain);
+  // The drain gives way to every corrected return, waiting or not, to keep the slot lookup off
+  // the macro enable and address paths. The address selects need no enable, because a macro
+  // that is not enabled ignores its address.
+  logic return_corrected;
+
+  assign return_corrected = slow_return_valid && slow_return_status == 3'd2;
+  assign data_write       = return_corrected && slot_waiting[slow_return_slot];
+  assign issue_read       = !allocate && issue_state == IDLE && issue_slot_valid;
+  assign drain_read       = !allocate && !issue_read && !return_corrected && drain_state == IDLE && drain_slot_valid;
 
   always_comb begin
-    address_slot = free_slot;
-    if (issue_read) begin
+    address_slot = drain_slot;
+    if (allocate) begin
+      address_slot = free_slot;
+    end else if (issue_state == IDLE && issue_slot_valid) begin
       address_slot = issue_slot;
-    end else if (drain_read) begin
-      address_slot = drain_slot;
     end
   end
 
@@ -180,13 +227,13 @@ module isernia_scrub (
   logic [511:0] stored_data;
   logic         drain_data_read;
 
-  assign drain_data_read = drain_read && slot_state[drain_slot] == READY;
+  assign drain_data_read = drain_read && drain_slot_ready;
 
   isernia_sram_64x256 data_low_macro (
     .clock        (clock),
     .chip_enable  ((data_write || drain_data_read) && !reset),
     .write_enable (data_write),
-    .address      (data_write ? slow_return_slot : drain_slot),
+    .address      (return_corrected ? slow_return_slot : drain_slot),
     .write_data   (slow_return_data[255:0]),
     .read_data    (stored_data[255:0])
   );
@@ -195,7 +242,7 @@ module isernia_scrub (
     .clock        (clock),
     .chip_enable  ((data_write || drain_data_read) && !reset),
     .write_enable (data_write),
-    .address      (data_write ? slow_return_slot : drain_slot),
+    .address      (return_corrected ? slow_return_slot : drain_slot),
     .write_data   (slow_return_data[511:256]),
     .read_data    (stored_data[511:256])
   );
@@ -205,7 +252,6 @@ module isernia_scrub (
   // Offer each request for one cycle, then learn from the captured pr_ready of that cycle whether
   // it was taken. Holding pr_valid instead would repeat a taken request, because the block sees
   // pr_ready one cycle late.
-  logic [5:0] issue_held_slot;
   logic       issue_taken;
   logic       request_clock;
 
@@ -213,9 +259,13 @@ module isernia_scrub (
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      issue_state <= IDLE;
-      pr_valid    <= 1'b0;
+      issue_state     <= IDLE;
+      pr_valid        <= 1'b0;
+      issue_held_slot <= 6'd63;
     end else begin
+      if (issue_read) begin
+        issue_held_slot <= issue_slot;
+      end
       case (issue_state)
         IDLE: begin
           if (issue_read) begin
@@ -240,9 +290,6 @@ module isernia_scrub (
         end
       endcase
     end
-    if (issue_read) begin
-      issue_held_slot <= issue_slot;
-    end
   end
 
   isernia_clock_gate request_gate (
@@ -262,7 +309,6 @@ module isernia_scrub (
 
   // Scrub writes and the uncorrectable log
 
-  logic [5:0] drain_held_slot;
   logic       drain_failed;
   logic       drain_taken;
   logic       write_clock;
@@ -275,9 +321,13 @@ module isernia_scrub (
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      drain_state <= IDLE;
-      sw_valid    <= 1'b0;
+      drain_state     <= IDLE;
+      sw_valid        <= 1'b0;
+      drain_held_slot <= 6'd63;
     end else begin
+      if (drain_read) begin
+        drain_held_slot <= drain_slot;
+      end
       case (drain_state)
         IDLE: begin
           if (drain_read) begin
@@ -307,8 +357,7 @@ module isernia_scrub (
       endcase
     end
     if (drain_read) begin
-      drain_held_slot <= drain_slot;
-      drain_failed    <= slot_state[drain_slot] == FAILED;
+      drain_failed <= !drain_slot_ready;
     end
   end
 

@@ -80,6 +80,7 @@ module isernia_ecc_tb;
   localparam int READY_NEVER = 0;
   localparam int READY_ALWAYS = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_SPARSE = 3;
 
   // register accesses beside a learned mark
   localparam int WRITE_OTHER = 0;
@@ -111,11 +112,30 @@ module isernia_ecc_tb;
   // find uncorrectable updates STATUS and PATROL_LOG at edge n + LOG_LATENCY, and an extra credit sampled at edge n
   // sets STATUS.extra_credit at edge n + CREDIT_LATENCY.
   localparam int CLEAR_EDGES = 3;
-  localparam int LOG_LATENCY = 23;
+  localparam int LOG_LATENCY = 24;
   localparam int CREDIT_LATENCY = 2;
   localparam int FAILURE_SETTLE = LOG_LATENCY + 20;
   localparam longint EDGE_GUARD_PS = 150;
   localparam int PARKED = 1 << 30;
+
+  // Arbitration limits. A patrol request is taken at most every REQUEST_SPACING cycles. A finished slow-path result
+  // takes R4 at the latest in its RESULT_WAIT-th cycle at the head, and the pending map gives up a tag at the latest in
+  // the PENDING_WAIT-th cycle with a credit. A pending tag reaches cl_* at most QUEUE_LAG cycles after the map gives it
+  // up, behind the output queue.
+  localparam int REQUEST_SPACING = 4;
+  localparam int RESULT_WAIT = 256;
+  localparam int PENDING_WAIT = 16;
+  localparam int QUEUE_LAG = 8;
+  localparam int PENDING_LIMIT = 64 * PENDING_WAIT + QUEUE_LAG;
+  localparam int STREAM_LINES = 1500;
+  localparam int HOLD_START = 200;
+  localparam int HOLD_CYCLES = 40;
+
+  // lines of the learning_init_sweep run, returned from core edge A + SWEEP_FIRST_RETURN
+  localparam int SWEEP_LINES = 5;
+  localparam int SWEEP_FIRST_RETURN = 130;
+  localparam int SWEEP_SPACING = 20;
+  localparam int SWEEP_LEAD = 9;
 
   // ports
   logic core_clk;
@@ -216,6 +236,7 @@ module isernia_ecc_tb;
     int return_cycle;
     bit returned;
     bit parked;
+    int leave_cycle;
 
     function new();
       index = 0;
@@ -241,6 +262,7 @@ module isernia_ecc_tb;
       return_cycle = 0;
       returned = 0;
       parked = 0;
+      leave_cycle = -1;
     endfunction
   endclass
 
@@ -287,6 +309,7 @@ module isernia_ecc_tb;
 
   // results
   int delivered = 0;
+  int delivered_earlier = 0;
   int status_count[5];
   int zero_retries = 0;
   int zero_retry_tags[$];
@@ -351,6 +374,22 @@ module isernia_ecc_tb;
   longint request_ps = 0;
   int ack_cycle = 0;
 
+  // arbitration checks
+  bit order_checks = 0;
+  int last_request_cycle = -1;
+  longint unrequested[$];
+  bit [63:0] requested_since[$];
+  longint failing_address = -1;
+  read_item failing_line = null;
+  int drain_ready_at[64];
+  bit [63:0] drained_since[64];
+  int drain_overdue = -1;
+  int credit_sum[int];
+  int credit_running = 0;
+  int pending_tags[$];
+  int pending_returns[$];
+  int pending_leaves[$];
+
   // learning checks
   int count_expected[2][10];
   int trial_word[2];
@@ -378,7 +417,7 @@ module isernia_ecc_tb;
         $display("FIGURE iterative_cycles_per_line %0.2f", figure_iterative);
       if (figure_retry_permille >= 0)
         $display("FIGURE retry_permille %0d", figure_retry_permille);
-      $display("%s: %0d lines checked, %0d errors, %0d cycles", test_name, delivered, error_count, cycle);
+      $display("%s: %0d lines checked, %0d errors, %0d cycles", test_name, delivered_earlier + delivered, error_count, cycle);
       if (error_count == 0)
         $display("BENCH PASS");
       else
@@ -740,6 +779,7 @@ module isernia_ecc_tb;
       end
       outstanding[cl_tag[5:0]] = null;
       freed_at[cl_tag[5:0]] = cycle;
+      item.leave_cycle = cycle;
       latency = cycle - item.return_cycle;
       good = 0;
       zero_retry = 0;
@@ -765,6 +805,9 @@ module isernia_ecc_tb;
       if (zero_retry) begin
         zero_retries++;
         zero_retry_tags.push_back(int'(cl_tag));
+        pending_tags.push_back(int'(cl_tag));
+        pending_returns.push_back(item.return_cycle);
+        pending_leaves.push_back(cycle);
       end
       if (status == CORRECTED)
         corrected_cycles.push_back(cycle);
@@ -795,6 +838,15 @@ module isernia_ecc_tb;
       pr_repeat_at = -1;
       sw_last = 0;
       sw_repeat_at = -1;
+      last_request_cycle = -1;
+      unrequested.delete();
+      requested_since.delete();
+      failing_line = null;
+      drain_overdue = -1;
+      for (int slot = 0; slot < 64; slot++) begin
+        drain_ready_at[slot] = -1;
+        drained_since[slot] = '0;
+      end
     endfunction
 
     // Build the line that a patrol read returns
@@ -874,11 +926,14 @@ module isernia_ecc_tb;
       longint address;
       slot = pr_tag;
       old = slot_item[slot];
+      address = longint'({pr_row, pr_sub, pr_rank, pr_bank, pr_col});
+      if (order_checks)
+        check_request(slot, slot_state[slot] == SLOT_FREE, address);
+      drain_ready_at[slot] = -1;
       if (patrol_open(slot) && {pr_row, pr_sub, pr_rank, pr_bank, pr_col} != {old.row, old.sub, old.rank, old.bank, old.col})
         patrol_failed(slot);
       if (slot_state[slot] == SLOT_FREE) begin
         // every allocation takes the next address, and at most 64 can wait to be taken
-        address = longint'({pr_row, pr_sub, pr_rank, pr_bank, pr_col});
         if (patrol_seen.exists(address))
           fail($sformatf("patrol address row %0d sub %0d rank %0d bank %0d col %0d requested twice", pr_row, pr_sub, pr_rank,
                          pr_bank, pr_col));
@@ -888,7 +943,10 @@ module isernia_ecc_tb;
         patrol_seen[address] = 1;
         if (address > patrol_highest)
           patrol_highest = address;
-        item = patrol_line(next_patrol_kind(), slot, pr_sub, pr_rank, pr_bank, pr_row, pr_col);
+        item = patrol_line(address == failing_address ? PATROL_UNCORRECTABLE : next_patrol_kind(), slot, pr_sub, pr_rank,
+                           pr_bank, pr_row, pr_col);
+        if (address == failing_address)
+          failing_line = item;
         patrol_allocations++;
         if (patrol_allocations_left > 0)
           patrol_allocations_left--;
@@ -925,6 +983,10 @@ module isernia_ecc_tb;
         return;
       if (item.allowed[CORRECTED] || item.allowed[RETRY]) begin
         slot_state[item.slot] = SLOT_RETURNED;
+        if (item.allowed[CORRECTED] || item.allowed[UNCORRECTABLE]) begin
+          drain_ready_at[item.slot] = cycle + FAILURE_SETTLE;
+          drained_since[item.slot] = '0;
+        end
         return;
       end
       slot_state[item.slot] = SLOT_FREE;
@@ -955,6 +1017,145 @@ module isernia_ecc_tb;
       return slot_state[slot] == SLOT_RETURNED && slot_item[slot].allowed[UNCORRECTABLE];
     endfunction
 
+    // Check a request against the round-robin order. Allocation follows the address, so an address below a requested
+    // one was allocated first and waits from that request on. No slot may be requested twice while it waits.
+    function void check_request(logic [5:0] slot, bit fresh, longint address);
+      int entry;
+      longint oldest;
+      int passed;
+      if (last_request_cycle >= 0 && cycle - last_request_cycle < REQUEST_SPACING)
+        fail($sformatf("patrol requests taken %0d cycles apart", cycle - last_request_cycle));
+      if (last_request_cycle < 0 && slot != 0)
+        fail($sformatf("first patrol request after the core reset took slot %0d, expected slot 0", slot));
+      last_request_cycle = cycle;
+
+      // drop the requested address, then count this slot against every address still waiting
+      entry = 0;
+      passed = 0;
+      while (entry < unrequested.size()) begin
+        if (fresh && unrequested[entry] == address) begin
+          unrequested.delete(entry);
+          requested_since.delete(entry);
+        end else if (requested_since[entry][slot]) begin
+          if (passed == 0)
+            oldest = unrequested[entry];
+          passed++;
+          unrequested.delete(entry);
+          requested_since.delete(entry);
+        end else begin
+          requested_since[entry][slot] = 1'b1;
+          entry++;
+        end
+      end
+      if (passed > 0)
+        fail($sformatf("patrol address %0d and %0d more still wait while slot %0d is requested a second time (address %0d)",
+                       oldest, passed - 1, slot, address));
+
+      // addresses skipped by this one were allocated before it
+      if (fresh)
+        for (longint skipped = patrol_highest + 1; skipped < address; skipped++) begin
+          unrequested.push_back(skipped);
+          requested_since.push_back(64'd1 << slot);
+        end
+    endfunction
+
+    // Check a drain against the round-robin order: no slot is drained twice while another slot waits for the drain.
+    // An uncorrectable slot is drained without an offer, so its lapse is only noted here and judged on STATUS.
+    function void check_drain(logic [5:0] slot);
+      int passed;
+      passed = 0;
+      for (int waiting = 0; waiting < 64; waiting++) begin
+        if (waiting == slot || drain_ready_at[waiting] < 0 || drain_ready_at[waiting] > cycle)
+          continue;
+        if (!drained_since[waiting][slot]) begin
+          drained_since[waiting][slot] = 1'b1;
+          continue;
+        end
+        if (slot_item[waiting].allowed[UNCORRECTABLE]) begin
+          if (drain_overdue < 0)
+            drain_overdue = cycle;
+        end else begin
+          if (passed == 0)
+            fail($sformatf("scrub slot %0d offered a second time while slot %0d has waited for the drain since cycle %0d", slot,
+                           waiting, drain_ready_at[waiting]));
+          passed++;
+        end
+        drain_ready_at[waiting] = -1;
+      end
+      if (passed > 1)
+        note($sformatf("%0d more slots waited for the drain", passed - 1));
+      drain_ready_at[slot] = -1;
+    endfunction
+
+    // Cycles with a credit available from cycle first to cycle last
+    function int credit_cycles(int first, int last);
+      if (!credit_sum.exists(first) || !credit_sum.exists(last))
+        return last - first;
+      return credit_sum[last] - credit_sum[first];
+    endfunction
+
+    function bit tag_between(int low, int tag, int high);
+      if (low < high)
+        return tag > low && tag < high;
+      return tag > low || tag < high;
+    endfunction
+
+    // Check the retry lines of the pending map against its rules. A tag joins the map at the latest CLEAN_LATENCY
+    // cycles after its return, and it reaches cl_* at most QUEUE_LAG cycles after the map gives it up.
+    function void check_pending_departures();
+      int count;
+      int joined;
+      int earliest;
+      int start;
+      int previous;
+      int late;
+      int slow;
+      int skipped;
+      late = 0;
+      slow = 0;
+      skipped = 0;
+      count = pending_tags.size();
+      for (int line = 0; line < count; line++) begin
+        joined = pending_returns[line] + CLEAN_LATENCY;
+        if (credit_cycles(joined, pending_leaves[line]) > PENDING_LIMIT) begin
+          if (late == 0)
+            fail($sformatf("pending tag %0d left at cycle %0d, %0d cycles with a credit after it joined the map", pending_tags[line],
+                           pending_leaves[line], credit_cycles(joined, pending_leaves[line])));
+          late++;
+        end
+
+        // the map has held a tag since the earliest join among the tags still to leave
+        earliest = joined;
+        for (int later = line + 1; later < count; later++)
+          if (pending_returns[later] + CLEAN_LATENCY < earliest)
+            earliest = pending_returns[later] + CLEAN_LATENCY;
+        start = line > 0 && pending_leaves[line - 1] > earliest ? pending_leaves[line - 1] : earliest;
+        if (credit_cycles(start, pending_leaves[line]) > PENDING_WAIT + QUEUE_LAG) begin
+          if (slow == 0)
+            fail($sformatf("pending tag %0d left at cycle %0d, %0d cycles with a credit after cycle %0d, from which the map held a tag and gave none",
+                           pending_tags[line], pending_leaves[line], credit_cycles(start, pending_leaves[line]), start));
+          slow++;
+        end
+
+        // no tag that waited lies between the last tag out and this one
+        if (line == 0)
+          continue;
+        previous = pending_tags[line - 1];
+        for (int later = line + 1; later < count; later++)
+          if (pending_returns[later] + CLEAN_LATENCY + QUEUE_LAG < pending_leaves[line]
+              && tag_between(previous, pending_tags[later], pending_tags[line])) begin
+            if (skipped == 0)
+              fail($sformatf("pending tag %0d left after tag %0d, though tag %0d, between them in round-robin order, waited from cycle %0d",
+                             pending_tags[line], previous, pending_tags[later], pending_returns[later] + CLEAN_LATENCY));
+            skipped++;
+            break;
+          end
+      end
+      if (late + slow + skipped > 0)
+        note($sformatf("of %0d pending tags, %0d left late, %0d after a long gap, %0d out of round-robin order", count, late, slow,
+                       skipped));
+    endfunction
+
     // A scrub write has been taken on sw_*
     function void scrub_write();
       read_item item;
@@ -978,6 +1179,8 @@ module isernia_ecc_tb;
         return 1;
       if (mode == READY_RANDOM)
         return random_below(2) == 0;
+      if (mode == READY_SPARSE)
+        return random_below(50) == 0;
       return 0;
     endfunction
 
@@ -1017,6 +1220,8 @@ module isernia_ecc_tb;
         fail("sw_valid high in two consecutive cycles");
       if (sw_repeat_at == cycle && (!sw_valid || write != sw_held))
         fail("sw_* offer not repeated two cycles after it was refused");
+      if (order_checks && sw_valid && sw_repeat_at != cycle)
+        check_drain(sw_tag);
       if (trace && sw_valid)
         note($sformatf("sw_ offer slot %0d, %s", sw_tag, ready ? "taken" : "refused"));
       if (sw_valid && ready)
@@ -1035,6 +1240,10 @@ module isernia_ecc_tb;
         fail($sformatf("output valid during core reset (cl %0b pr %0b sw %0b)", cl_valid, pr_valid, sw_valid));
       if (monitors_on) begin
         count_credits();
+        if (order_checks) begin
+          credit_running += credits > 0 ? 1 : 0;
+          credit_sum[cycle] = credit_running;
+        end
         if (cl_valid)
           check_line();
       end
@@ -1232,6 +1441,9 @@ module isernia_ecc_tb;
       patrol_status = 0;
       patrol_log_return = 0;
       patrol_clear_cycle = cycle;
+      pending_tags.delete();
+      pending_returns.delete();
+      pending_leaves.delete();
     endfunction
 
     function bit slots_busy();
@@ -1953,6 +2165,7 @@ module isernia_ecc_tb;
     task test_credits();
       read_item item;
       int start_count;
+      int wraps;
       credit_delay_max = 0;
       pending_allowed = 1;
       reg_write(REG_CONTROL, 32'h0);
@@ -1976,9 +2189,16 @@ module isernia_ecc_tb;
       drain(2000, 0);
       if (zero_retries == start_count)
         fail("no line was kept in the pending map");
+
+      // Pending tags leave in round-robin tag order, so a set that gains no tag leaves in rising order with one wrap at most
+      wraps = 0;
       for (int entry = 1; entry < zero_retry_tags.size(); entry++)
-        if (zero_retry_tags[entry] < zero_retry_tags[entry - 1])
-          fail($sformatf("pending retry tag %0d left after tag %0d", zero_retry_tags[entry], zero_retry_tags[entry - 1]));
+        if (zero_retry_tags[entry] < zero_retry_tags[entry - 1]) begin
+          wraps++;
+          if (wraps > 1 || zero_retry_tags[zero_retry_tags.size() - 1] >= zero_retry_tags[0])
+            fail($sformatf("pending retry tag %0d left after tag %0d, out of round-robin order", zero_retry_tags[entry],
+                           zero_retry_tags[entry - 1]));
+        end
       note($sformatf("%0d lines kept in the pending map", zero_retries - start_count));
 
       note("slow path full and queue full");
@@ -2745,6 +2965,278 @@ module isernia_ecc_tb;
       check_counters(1);
     endtask
 
+    // Plan SWEEP_LINES class 2 lines of one device, the first returned at edge_a + SWEEP_FIRST_RETURN. A line planned
+    // after the falling-edge work of cycle k is hinted at cycle k + 1 and sampled at edge k + SWEEP_LEAD + 2.
+    task sweep_lines(int edge_a, logic sub, logic [1:0] rank, logic [4:0] bank, logic [2:0] region, int device);
+      read_item item;
+      int plan_cycle;
+      for (int index = 0; index < SWEEP_LINES; index++) begin
+        plan_cycle = edge_a + SWEEP_FIRST_RETURN + SWEEP_SPACING * index - SWEEP_LEAD - 2;
+        if (cycle > plan_cycle)
+          fail($sformatf("sweep line %0d planned at cycle %0d, %0d cycles late", index, cycle, cycle - plan_cycle));
+        while (cycle < plan_cycle)
+          next_cycle();
+        item = new_line(sub, rank, bank, region);
+        add_device_errors(item, 0, device, 2);
+        settle(item);
+        item.allowed = 5'b00100;
+        item.lead = SWEEP_LEAD;
+        hint_queue.push_back(item);
+      end
+      drain(2000, 0);
+      note($sformatf("%0d lines of device %0d returned from edge A + %0d, the last left at edge A + %0d", SWEEP_LINES, device,
+                     SWEEP_FIRST_RETURN, item.leave_cycle - edge_a));
+    endtask
+
+    task test_learning_init_sweep();
+      read_item item;
+      logic [63:0] counters;
+      int edge_a;
+
+      note("device 7 lines during the init sweep, registers at their reset values");
+      core_reset(8);
+      core_release();
+      edge_a = cycle + 1;
+      drivers_on = 1;
+      monitors_on = 1;
+      sweep_lines(edge_a, 1'b0, 2'd2, 5'd2, 3'd2, 7);
+      wait_init_done();
+      note($sformatf("STATUS.init_done read 1 at edge A + %0d", ack_cycle - edge_a));
+      read_counters(1'b0, 2'd2, 5'd2, counters);
+      if (counters != 0)
+        fail($sformatf("COUNT0 word 66 reads 0x%016h (device 7 count %0d) after lines that finished during the init sweep, expected 0",
+                       counters, counter_of(counters, 7)));
+      check_marks(1'b0, 2'd2, 5'd2, 1'b0);
+
+      note("device 7 line after the sweep");
+      item = new_line(1'b0, 2'd2, 5'd2, 3'd2);
+      add_device_errors(item, 0, 7, 2);
+      settle(item);
+      send_alone(item);
+      read_counters(1'b0, 2'd2, 5'd2, counters);
+      if (counters != 64'(1) << (6 * 7))
+        fail($sformatf("COUNT0 word 66 reads 0x%016h after one device 7 line past the sweep, expected device 7 at 1", counters));
+
+      note("device 4 lines during the init sweep with THRESHOLD 1");
+      core_reset(8);
+      core_release();
+      edge_a = cycle + 1;
+      drivers_on = 1;
+      monitors_on = 1;
+      reg_write(REG_THRESHOLD, 32'd1);
+      note($sformatf("THRESHOLD written by edge A + %0d", ack_cycle - edge_a));
+      sweep_lines(edge_a, 1'b1, 2'd1, 5'd9, 3'd5, 4);
+      wait_init_done();
+      check_marks(1'b1, 2'd1, 5'd9, 1'b1);
+      read_counters(1'b1, 2'd1, 5'd9, counters);
+      if (counters != 0)
+        fail($sformatf("COUNT1 word 41 reads 0x%016h after lines that finished during the init sweep, expected 0", counters));
+
+      note("device 4 line after the sweep");
+      item = new_line(1'b1, 2'd1, 5'd9, 3'd5);
+      add_device_errors(item, 0, 4, 2);
+      settle(item);
+      send_alone(item);
+      marks[mark_index(1'b1, 2'd1, 5'd9, 3'd5)] = 4;
+      check_marks(1'b1, 2'd1, 5'd9, 1'b1);
+      check_counters(1);
+    endtask
+
+    task test_patrol_request_order();
+      int next_note;
+      order_checks = 1;
+      credit_delay_max = 2;
+      reg_write(REG_PATROL_INTERVAL, 32'd0);
+      pr_ready_mode = READY_ALWAYS;
+      sw_ready_mode = READY_ALWAYS;
+      patrol_gap = 1;
+
+      // hinted at the next edge and sampled 45 edges after the request
+      patrol_lead = 43;
+
+      note("patrol at interval 0 with every request taken and every line clean");
+      patrol_start(PATROL_CLEAN);
+      next_note = 160;
+      while (patrol_allocations < 640) begin
+        next_cycle();
+        if (patrol_allocations >= next_note) begin
+          note($sformatf("%0d patrol addresses requested, %0d known to wait", patrol_allocations, unrequested.size()));
+          next_note += 160;
+        end
+      end
+      patrol_quiesce(PATROL_CLEAN);
+      for (longint address = 0; address <= patrol_highest; address++)
+        if (!patrol_seen.exists(address))
+          fail($sformatf("patrol address %0d never requested, though %0d was", address, patrol_highest));
+      note($sformatf("%0d patrol reads, the last at address %0d", patrol_allocations, patrol_highest));
+      check_counters(1);
+    endtask
+
+    task test_scrub_drain_order();
+      logic [31:0] value;
+      int poll_cycle;
+      load_cases();
+      order_checks = 1;
+      credit_delay_max = 2;
+      reg_write(REG_PATROL_INTERVAL, 32'd16);
+      pr_ready_mode = READY_ALWAYS;
+      sw_ready_mode = READY_SPARSE;
+      patrol_gap = 1;
+      failing_address = 40;
+
+      // sampled 20 edges after the hint
+      patrol_lead = 19;
+
+      note("patrol lines with one bad symbol a codeword, address 40 uncorrectable, sw_ready on 2% of edges");
+      patrol_start(PATROL_SINGLE);
+      while (failing_line == null || !failing_line.returned)
+        next_cycle();
+      note($sformatf("address 40 returned in slot %0d", failing_line.slot));
+      wait_cycles(FAILURE_SETTLE);
+
+      // STATUS must show the line before any slot is drained twice after it
+      do begin
+        poll_cycle = cycle;
+        reg_read(REG_STATUS, value);
+        if (!value[2] && drain_overdue >= 0 && poll_cycle > drain_overdue + 5) begin
+          fail($sformatf("STATUS.patrol_uncorrectable still 0 at cycle %0d, though a slot was drained twice after slot %0d failed (cycle %0d)",
+                         poll_cycle, failing_line.slot, drain_overdue));
+          break;
+        end
+        if (!value[2] && cycle > failing_line.return_cycle + 12000) begin
+          fail($sformatf("STATUS.patrol_uncorrectable still 0 12000 cycles after slot %0d failed", failing_line.slot));
+          break;
+        end
+      end while (!value[2]);
+      note($sformatf("STATUS reads 0x%08h at cycle %0d, %0d scrub writes taken", value, ack_cycle, patrol_writes));
+      reg_expect(REG_PATROL_LOG, patrol_log_of(failing_line), "PATROL_LOG after the uncorrectable patrol line");
+
+      note("every waiting slot drained with sw_ready held high");
+      sw_ready_mode = READY_ALWAYS;
+      patrol_quiesce(PATROL_SINGLE);
+      for (longint address = 0; address <= patrol_highest; address++)
+        if (!patrol_seen.exists(address))
+          fail($sformatf("patrol address %0d never requested, though %0d was", address, patrol_highest));
+      if (patrol_uncorrectable != 1)
+        fail($sformatf("%0d uncorrectable patrol lines seen, expected 1", patrol_uncorrectable));
+      reg_expect(REG_PATROL_LOG, patrol_log_of(failing_line), "PATROL_LOG after the patrol drained");
+      reg_expect(REG_STATUS, 32'h5, "STATUS after the patrol drained");
+      note($sformatf("%0d patrol reads, %0d scrub writes", patrol_allocations, patrol_writes));
+      check_counters(1);
+    endtask
+
+    task test_result_wait();
+      read_item item;
+      read_item corrected[$];
+      int alone_latency;
+      int bound;
+      int stream_end;
+      reg_write(REG_CONTROL, 32'h0);
+      credit_delay_max = 5;
+      order_checks = 1;
+      pending_allowed = 1;
+
+      note("one corrected line alone");
+      item = new_line(1'b1, 2'd0, 5'd0, 3'd0);
+      add_errors(item, 0, 1, -1);
+      settle(item);
+      item.allowed = 5'b00100;
+      send_alone(item);
+      alone_latency = item.leave_cycle - item.return_cycle;
+      note($sformatf("a corrected line alone leaves %0d cycles after its return", alone_latency));
+
+      note("three corrected lines, then a clean line at every edge");
+      strict_latency = 0;
+      for (int index = 0; index < STREAM_LINES; index++) begin
+        item = new_line(index[0], 2'(random_below(4)), 5'(random_below(32)), 3'(random_below(8)));
+        if (index < 3)
+          add_errors(item, random_below(2), 1, -1);
+        settle(item);
+        if (index < 3) begin
+          item.allowed = 5'b00100;
+          corrected.push_back(item);
+        end
+        feed(item);
+      end
+      while (!item.returned)
+        next_cycle();
+      stream_end = item.return_cycle;
+      drain(4000, 0);
+
+      // the k-th result waits at most RESULT_WAIT * k cycles after it finished, and the solvers finish one line each
+      // iterative_cycles
+      for (int index = 0; index < 3; index++) begin
+        if (corrected[index].return_cycle != corrected[0].return_cycle + index)
+          fail($sformatf("bench returned corrected line %0d at cycle %0d, not right behind the first at %0d", index,
+                         corrected[index].return_cycle, corrected[0].return_cycle));
+        bound = corrected[0].return_cycle + alone_latency + iterative_cycles * index + RESULT_WAIT * (index + 1);
+        if (corrected[index].leave_cycle > bound || corrected[index].leave_cycle >= stream_end)
+          fail($sformatf("corrected line %0d returned at cycle %0d left at cycle %0d, expected by cycle %0d (clean returns until cycle %0d)",
+                         index, corrected[index].return_cycle, corrected[index].leave_cycle, bound, stream_end));
+        else
+          note($sformatf("corrected line %0d left %0d cycles after its return", index,
+                         corrected[index].leave_cycle - corrected[index].return_cycle));
+      end
+      if (zero_retries != 3)
+        fail($sformatf("%0d lines left as retries from the pending map, expected 3, one for each result that took R4", zero_retries));
+      if (status_count[RETRY] != zero_retries)
+        fail($sformatf("%0d retry lines, %0d of them from the pending map", status_count[RETRY], zero_retries));
+      foreach (pending_leaves[line])
+        if (pending_leaves[line] >= stream_end)
+          fail($sformatf("pending tag %0d left at cycle %0d, after the clean returns ended at cycle %0d", pending_tags[line],
+                         pending_leaves[line], stream_end));
+      check_pending_departures();
+      if (delivered != STREAM_LINES + 1)
+        fail($sformatf("%0d lines left for %0d returns", delivered, STREAM_LINES + 1));
+      check_counters(1);
+      check_no_extra_credit();
+    endtask
+
+    task test_retry_wait();
+      read_item item;
+      read_item first;
+      int hold_cycle;
+      int stream_end;
+      reg_write(REG_CONTROL, 32'h0);
+      credit_delay_max = 5;
+      order_checks = 1;
+      pending_allowed = 1;
+
+      note("a clean line at every edge, credits held for 40 cycles from 200 cycles in");
+      hold_cycle = -1;
+      for (int index = 0; index < STREAM_LINES; index++) begin
+        item = new_line(index[0], 2'(random_below(4)), 5'(random_below(32)), 3'(random_below(8)));
+        settle(item);
+        feed(item);
+        if (index == 0)
+          first = item;
+        if (hold_cycle < 0 && first.returned && cycle >= first.return_cycle + HOLD_START) begin
+          strict_latency = 0;
+          credit_hold = 1;
+          hold_cycle = cycle;
+          note("credits held");
+        end
+        if (credit_hold && cycle >= hold_cycle + HOLD_CYCLES) begin
+          release_credits();
+          note($sformatf("credits returned again, %0d lines outstanding", lines_outstanding()));
+        end
+      end
+      while (!item.returned)
+        next_cycle();
+      stream_end = item.return_cycle;
+      drain(4000, 0);
+
+      if (zero_retries == 0)
+        fail("no tag joined the pending map while credits were held");
+      note($sformatf("%0d lines left from the pending map, the last at cycle %0d, and clean returns ended at cycle %0d", zero_retries,
+                     pending_leaves.size() > 0 ? pending_leaves[pending_leaves.size() - 1] : -1, stream_end));
+      check_pending_departures();
+      if (delivered != STREAM_LINES)
+        fail($sformatf("%0d lines left for %0d returns", delivered, STREAM_LINES));
+      check_counters(1);
+      check_no_extra_credit();
+    endtask
+
     // Return a credit the block never lent, after a pause
     task extra_credit(int pause, string what);
       wait_cycles(pause);
@@ -2807,6 +3299,55 @@ module isernia_ecc_tb;
       quiet_to = cycle + CORE_RESET_EDGE - 1;
       clear_core_state();
       wait_cycles(CORE_RESET_EDGE - 1);
+    endtask
+
+    // Reset the core and put the bench's settings and counts back to their starting values, so that a test run as a
+    // later phase of another sees the block as it would alone
+    task start_phase(string name);
+      note($sformatf("phase %s: core reset", name));
+      drain(4000, 0);
+      core_reset(8);
+      core_release();
+
+      // restore the settings
+      hint_spacing = 2;
+      tag_limit = 64;
+      tag_lowest_first = 0;
+      returns_held = 0;
+      credit_hold = 0;
+      credit_delay_max = 0;
+      strict_latency = 1;
+      pending_allowed = 0;
+      pr_ready_mode = READY_NEVER;
+      sw_ready_mode = READY_NEVER;
+      patrol_allocations_left = 1 << 30;
+      patrol_kind_queue.delete();
+      patrol_kind_cycle = 0;
+      patrol_default_kind = -1;
+      patrol_lead = HINT_LEAD;
+      patrol_gap = 1;
+      park_failures = 0;
+      parked_lines.delete();
+      probe_credit_at = -1;
+      order_checks = 0;
+      failing_address = -1;
+      credit_sum.delete();
+      credit_running = 0;
+
+      // restart the counts, keeping the run's total of lines checked
+      delivered_earlier += delivered;
+      delivered = 0;
+      zero_retries = 0;
+      zero_retry_tags.delete();
+      delivery_cycles.delete();
+      corrected_cycles.delete();
+      extra_lines = 0;
+      extra_retries = 0;
+      patrol_allocations = 0;
+
+      drivers_on = 1;
+      monitors_on = 1;
+      wait_init_done();
     endtask
 
     task test_resets();
@@ -3153,9 +3694,25 @@ module isernia_ecc_tb;
       "failed_device": tb.test_failed_device();
       "random16": tb.test_random16();
       "marked_errors": tb.test_marked_errors();
-      "credits": tb.test_credits();
-      "patrol": tb.test_patrol();
-      "learning": tb.test_learning();
+      "credits": begin
+        tb.test_credits();
+        tb.start_phase("result_wait");
+        tb.test_result_wait();
+        tb.start_phase("retry_wait");
+        tb.test_retry_wait();
+      end
+      "patrol": begin
+        tb.test_patrol();
+        tb.start_phase("patrol_request_order");
+        tb.test_patrol_request_order();
+        tb.start_phase("scrub_drain_order");
+        tb.test_scrub_drain_order();
+      end
+      "learning": begin
+        tb.test_learning();
+        tb.start_phase("learning_init_sweep");
+        tb.test_learning_init_sweep();
+      end
       "registers": tb.test_registers();
       "resets": tb.test_resets();
       "contexts": tb.test_contexts();

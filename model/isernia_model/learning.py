@@ -8,6 +8,10 @@ MARK_WORDS = 256
 COUNTER_WORDS = 128
 COUNTER_MAX = 63
 MARK_VALID = 0x80
+THRESHOLD_RESET = 16
+
+# The sweep clears one word of each table per cycle, and init_done waits for the longer table.
+INIT_CYCLES = max(MARK_WORDS, COUNTER_WORDS)
 
 
 def mark_index(rank, bank, region):
@@ -19,16 +23,41 @@ def counter_index(rank, bank):
 
 
 class Learning:
-    """Mark tables and per-device counters of both subchannels."""
+    """Mark tables and per-device counters of both subchannels.
 
-    def __init__(self, threshold=16, learning_enable=True):
+    A new model starts with its init sweep done. reset() is a core reset, after which the
+    sweep runs for INIT_CYCLES calls of step().
+    """
+
+    def __init__(self, threshold=THRESHOLD_RESET, learning_enable=True):
         self.threshold = threshold
         self.learning_enable = learning_enable
+        self._clear()
+        self.sweep_left = 0
+
+    def _clear(self):
         self.marks = [[0] * MARK_WORDS for _ in range(SUBCHANNELS)]
         self.counters = [[0] * COUNTER_WORDS for _ in range(SUBCHANNELS)]
 
+    # init sweep
+    def reset(self):
+        """Core reset: THRESHOLD and CONTROL take their reset values and the sweep starts."""
+        self.threshold = THRESHOLD_RESET
+        self.learning_enable = True
+        self._clear()
+        self.sweep_left = INIT_CYCLES
+
+    def step(self, cycles=1):
+        self.sweep_left = max(self.sweep_left - cycles, 0)
+
+    @property
+    def init_done(self):
+        return self.sweep_left == 0
+
     # mark lookup
     def lookup(self, sub, rank, bank, region):
+        if not self.init_done:
+            return None
         word = self.marks[sub][mark_index(rank, bank, region)]
         byte = (word >> (8 * (region & 3))) & 0xFF
         return byte & 0xF if byte & MARK_VALID else None
@@ -55,11 +84,12 @@ class Learning:
     def event(self, sub, rank, bank, region, devices):
         """Count the devices in the mask; return the devices marked by this event.
 
-        A device counts up to 63.  When new counts reach a nonzero threshold,
-        only the lowest such device has its counter written 0, and it is marked
-        if the region byte holds no valid mark yet.  The others keep their counts.
+        Nothing counts before init_done.  A device counts up to 63.  When new
+        counts reach a nonzero threshold, only the lowest such device has its
+        counter written 0, and it is marked if the region byte holds no valid
+        mark yet.  The others keep their counts.
         """
-        if not self.learning_enable:
+        if not self.learning_enable or not self.init_done:
             return []
         marked = []
         chosen = None

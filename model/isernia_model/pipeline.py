@@ -9,6 +9,7 @@ FULL = "full"
 SLOW = "slow"
 RETRY = "retry"
 RESULT = "result"
+RESULT_WAIT = 256
 
 
 @dataclass
@@ -35,6 +36,7 @@ class Statistics:
     result_cycles: list = field(default_factory=list)
     finish_cycles: list = field(default_factory=list)
     outputs: list = field(default_factory=list)
+    displaced: list = field(default_factory=list)
     cycles: int = 0
 
     @property
@@ -46,14 +48,18 @@ class SlowPath:
     """Cycle model of the slow-path buffer, the two solvers and the output slot.
 
     A line reaches the divert point (R4) in its arrival cycle.  A full-rate
-    line takes the output slot.  A line for the iterative path takes the
-    entry of the oldest finished result, which leaves in its bubble, else a
-    free entry, else it leaves at once as a retry.  A finished result also
-    leaves in a cycle with no arriving line.  Each solver works through
-    unfinished entries in arrival order, starting one cycle after the entry
-    is written at the earliest, and can start again 8 + ceil(40/P) cycles
-    later.  Its done comes latency cycles after the start (11 + ceil(40/P)
-    by default), and the result can leave from the cycle after done.
+    line takes the output slot.  A line for the iterative path takes the entry
+    of the oldest finished result, which leaves in its bubble, else a free
+    entry, else it leaves at once as a retry.  A finished result also leaves
+    in a cycle with no arriving line, and at the latest in its 256th cycle at
+    the head of the finished results.  The full-rate line of that cycle is
+    then displaced and listed in stats.displaced.  It leaves later as a retry
+    from the output's pending tags, which are not modelled here.  Each solver
+    works through unfinished entries in arrival order, starting one cycle
+    after the entry is written at the earliest, and can start again 8 +
+    ceil(40/P) cycles later.  Its done comes latency cycles after the start
+    (11 + ceil(40/P) by default), and the result can leave from the cycle
+    after done.
     """
 
     def __init__(self, depth, chien_positions, start_delay=1, latency=None):
@@ -64,6 +70,7 @@ class SlowPath:
         self.entries = [None] * depth
         self.solvers = [Solver(), Solver()]
         self.stats = Statistics()
+        self.head_wait = 0
         self.cycle = 0
 
     def _finished(self):
@@ -97,6 +104,7 @@ class SlowPath:
     def _leave(self, index):
         entry = self.entries[index]
         self.entries[index] = None
+        self.head_wait = 0
         self.stats.result_cycles.append(self.cycle)
         return (RESULT, entry.line)
 
@@ -105,16 +113,25 @@ class SlowPath:
         self._run_solvers()
         output = None
 
-        # full-rate line
+        # count the head result's cycles
+        head = self._finished()
+        if head is not None:
+            self.head_wait += 1
+
+        # full-rate line, unless the head result is due
         if kind == FULL:
             self.stats.lines += 1
-            output = (FULL, line_id)
+            if head is not None and self.head_wait == RESULT_WAIT:
+                self.stats.displaced.append(line_id)
+                output = self._leave(head)
+            else:
+                output = (FULL, line_id)
 
         # line for the iterative path
         elif kind == SLOW:
             self.stats.lines += 1
             self.stats.slow_lines += 1
-            index = self._finished()
+            index = head
             if index is not None:
                 output = self._leave(index)
             elif None in self.entries:
@@ -126,10 +143,8 @@ class SlowPath:
                 self.entries[index] = Entry(line_id, self.cycle)
 
         # empty cycle
-        else:
-            index = self._finished()
-            if index is not None:
-                output = self._leave(index)
+        elif head is not None:
+            output = self._leave(head)
 
         self.stats.outputs.append(output)
         self.cycle += 1

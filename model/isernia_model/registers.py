@@ -44,11 +44,13 @@ class Registers:
             return True
         return not self.status & PATROL_UNCORRECTABLE or bool(status_clear & PATROL_UNCORRECTABLE)
 
-    def edge(self, patrol_line=None, demand_uncorrectable=False, extra_credit=False, write=None):
+    def edge(self, patrol_line=None, patrol_uncorrectable=False, demand_uncorrectable=False,
+             extra_credit=False, write=None):
         """Apply one edge's events and the register write performed there.
 
-        patrol_line is the 31-bit log word of an uncorrectable patrol line, and write is an
-        (address, data) pair.
+        patrol_uncorrectable counts a patrol line that gets class 3. patrol_line is the 31-bit
+        log word of an uncorrectable slot read by the drain, which sets STATUS and may write
+        PATROL_LOG. write is an (address, data) pair.
         """
         address, data = write if write is not None else (None, 0)
         status_clear = data if address == STATUS else 0
@@ -65,7 +67,7 @@ class Registers:
                 self.status &= ~bit
 
         # Count, keeping the events of the clearing cycle
-        events = int(demand_uncorrectable) + int(patrol_line is not None)
+        events = int(demand_uncorrectable) + int(patrol_uncorrectable)
         if address == UNCORRECTABLE_COUNT:
             self.uncorrectable_count = events
         else:

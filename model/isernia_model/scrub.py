@@ -7,9 +7,10 @@ from .registers import DEFAULT_RELEASE, LOG_VALID, Registers
 
 SLOTS = 64
 FREE = "free"
+REQUEST = "request"
 WAITING = "waiting"
 READY = "ready"
-REISSUE = "reissue"
+FAILED = "failed"
 
 
 @dataclass(frozen=True)
@@ -40,6 +41,14 @@ def next_address(address):
     return Address(sub, rank, bank, row, col)
 
 
+def round_robin(candidates, last):
+    """Return the lowest candidate above last, else the lowest candidate, or None without any."""
+    above = [slot for slot in candidates if slot > last]
+    if above:
+        return min(above)
+    return min(candidates, default=None)
+
+
 class Scrub:
     """Slot states of the 64-slot scrub queue and the patrol address counter."""
 
@@ -53,6 +62,8 @@ class Scrub:
         self.address = [None] * SLOTS
         self.data = [None] * SLOTS
         self.next = Address(0, 0, 0, 0, 0)
+        self.last_request = SLOTS - 1
+        self.last_drain = SLOTS - 1
         self.uncorrectable = 0
         self.dropped = 0
         self.registers.reset()
@@ -68,9 +79,21 @@ class Scrub:
         if FREE not in self.state:
             return None
         slot = self.state.index(FREE)
-        self.state[slot] = WAITING
+        self.state[slot] = REQUEST
         self.address[slot] = self.next
         self.next = next_address(self.next)
+        return slot, self.address[slot]
+
+    def request(self):
+        """Take the next pr_* request and return (slot, address), or None with nothing to request.
+
+        New and repeated requests share one round-robin order by slot.
+        """
+        slot = round_robin([s for s in range(SLOTS) if self.state[s] == REQUEST], self.last_request)
+        if slot is None:
+            return None
+        self.last_request = slot
+        self.state[slot] = WAITING
         return slot, self.address[slot]
 
     def patrol_return(self, slot, status, data=None, write=None):
@@ -85,33 +108,37 @@ class Scrub:
             self.registers.edge(write=write)
             return None
 
-        line = None
         if status in (CLEAN, ERASED):
             self.state[slot] = FREE
         elif status == CORRECTED:
             self.state[slot] = READY
             self.data[slot] = data
         elif status == UNCORRECTABLE:
-            self.state[slot] = FREE
+            self.state[slot] = FAILED
             self.uncorrectable += 1
-            line = self.address[slot].log_word()
         else:
-            self.state[slot] = REISSUE
+            self.state[slot] = REQUEST
 
-        self.registers.edge(patrol_line=line, write=write)
+        # Count a failed line now, and let its drain set STATUS and PATROL_LOG
+        self.registers.edge(patrol_uncorrectable=status == UNCORRECTABLE, write=write)
         return self.state[slot]
 
-    def reissue(self, slot):
-        """The pr_* request of a reissued slot is accepted; it keeps its tag and address."""
-        if self.state[slot] != REISSUE:
-            raise RuntimeError(f"slot {slot} is {self.state[slot]}, not reissue")
-        self.state[slot] = WAITING
-        return self.address[slot]
+    def drain(self, write=None):
+        """Read the next ready or failed slot for the drain and free it.
 
-    def drain(self, slot):
-        """The sw_* write of a ready slot is accepted; return its address and data."""
-        if self.state[slot] != READY:
-            raise RuntimeError(f"slot {slot} is {self.state[slot]}, not ready")
+        A ready slot's sw_* write is taken, and a failed slot reaches STATUS and PATROL_LOG at
+        this edge, with the register write (address, data) performed there. Return (slot,
+        address, data) with data None for a failed slot, or None with nothing to drain.
+        """
+        waiting = [s for s in range(SLOTS) if self.state[s] in (READY, FAILED)]
+        slot = round_robin(waiting, self.last_drain)
+        if slot is None:
+            self.registers.edge(write=write)
+            return None
+        self.last_drain = slot
+
+        line = self.address[slot].log_word() if self.state[slot] == FAILED else None
+        self.registers.edge(patrol_line=line, write=write)
         self.state[slot] = FREE
         data, self.data[slot] = self.data[slot], None
-        return self.address[slot], data
+        return slot, self.address[slot], data

@@ -10,6 +10,14 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 from isernia_model import decoder, learning, line  # noqa: E402
 
 
+def two_symbol_line(rng, device):
+    """A line with two bad symbols of the device in codeword 0, so the device counts."""
+    _, rr_data = line.random_line(rng)
+    for k in range(2):
+        rr_data = line.add_error(rr_data, 0, line.position(device, k), rng.randrange(1, 256))
+    return rr_data
+
+
 class LearningTest(unittest.TestCase):
     def test_table_layout(self):
         self.assertEqual(learning.mark_index(3, 31, 7), 0xFF)
@@ -83,6 +91,54 @@ class LearningTest(unittest.TestCase):
         model = learning.Learning(threshold=4, learning_enable=False)
         model.event(1, 3, 31, 0, 1 << 9)
         self.assertEqual(model.count(1, 3, 31, 9), 0)
+
+    def test_no_learning_during_init_sweep(self):
+        rng = random.Random(25)
+        for threshold, context, device in ((16, (0, 2, 2, 2), 7), (1, (1, 1, 9, 5), 4)):
+            with self.subTest(threshold=threshold):
+                model = learning.Learning()
+                model.reset()
+                model.threshold = threshold
+                cycle = 0
+
+                # finish five lines while the mark tables are still swept
+                for finish in (145, 165, 185, 205, 225):
+                    model.step(finish - cycle)
+                    cycle = finish
+                    mark = model.lookup(*context)
+                    result = decoder.decode_line(two_symbol_line(rng, device), mark)
+                    self.assertEqual(result.corrected_devices, 1 << device)
+                    self.assertEqual(model.line_decoded(context + (None,), result), [])
+                model.step(300 - cycle)
+
+                sub, rank, bank, region = context
+                count = model.count(sub, rank, bank, device)
+                word = model.read_mark_word(sub, learning.mark_index(rank, bank, region))
+                print(f"\n  threshold {threshold}: count {count}, mark word {word:#010x}",
+                      file=sys.stderr)
+                self.assertEqual((count, word), (0, 0))
+                self.assertTrue(model.init_done)
+
+    def test_learning_starts_at_init_done(self):
+        model = learning.Learning(threshold=1)
+        model.reset()
+        self.assertEqual(model.threshold, 16)
+        model.threshold = 1
+        model.write_mark_word(0, learning.mark_index(0, 1, 2), 0x83 << 16)
+
+        # the last cycle of the sweep still counts nothing and hints see no mark
+        model.step(255)
+        self.assertFalse(model.init_done)
+        self.assertEqual(model.event(0, 0, 3, 0, 1 << 2), [])
+        self.assertEqual(model.count(0, 0, 3, 2), 0)
+        self.assertIsNone(model.lookup(0, 0, 1, 2))
+
+        # from init_done the block learns
+        model.step()
+        self.assertTrue(model.init_done)
+        self.assertEqual(model.event(0, 0, 3, 0, 1 << 2), [2])
+        self.assertEqual(model.lookup(0, 0, 3, 0), 2)
+        self.assertEqual(model.lookup(0, 0, 1, 2), 3)
 
     def test_counter_register_halves(self):
         model = learning.Learning()

@@ -72,12 +72,40 @@ class PipelineTest(unittest.TestCase):
         results = []
         for depth in (6, 7):
             stats = pipeline.SlowPath(depth, 10).run(pipeline.peak_stream(40000, 3))
-            self.assertEqual(sum(1 for o in stats.outputs if o), 40000)
+            self.assertEqual(sum(1 for o in stats.outputs if o) + len(stats.displaced), 40000)
             results.append(stats.retry_permille)
-        print(f"\n  P=10 retry per mille: depth 6 {results[0]:.1f}, depth 7 {results[1]:.1f}",
-              file=sys.stderr)
+        print(f"\n  P=10 retry per mille: depth 6 {results[0]:.1f}, depth 7 {results[1]:.1f},"
+              f" {len(stats.displaced)} lines displaced at depth 7", file=sys.stderr)
         self.assertLess(results[1], results[0])
         self.assertLess(results[1], 10.0)
+
+    def test_results_leave_while_lines_stream(self):
+        model = pipeline.SlowPath(7, 10)
+        stats = model.run([SLOW] * 3 + [FULL] * 3000)
+        print(f"\n  finished {stats.finish_cycles}, left {stats.result_cycles}", file=sys.stderr)
+        self.assertEqual(stats.result_cycles, [272, 528, 784])
+
+        # the k-th waiting result leaves within 256 k cycles of its finish
+        for k, (finish, leave) in enumerate(zip(stats.finish_cycles, stats.result_cycles), 1):
+            self.assertLessEqual(leave - finish, pipeline.RESULT_WAIT * k)
+
+        # line n arrives in cycle n, so the displaced lines are those of the results' cycles
+        self.assertEqual(stats.displaced, stats.result_cycles)
+        sent = [o[1] for o in stats.outputs if o] + stats.displaced
+        self.assertEqual(sorted(sent), list(range(3003)))
+
+    def test_due_result_takes_the_slot_from_a_line(self):
+        # the result finishes at 13 and heads the results from 14, so it is due at 269
+        for bubble, left, displaced in ((268, 268, []), (270, 269, [269])):
+            with self.subTest(bubble=bubble):
+                model = pipeline.SlowPath(4, 20, latency=12)
+                outputs = [model.step(SLOW, 0)]
+                for n in range(1, 300):
+                    outputs.append(model.step(None if n == bubble else FULL, n))
+                self.assertEqual(model.stats.finish_cycles, [13])
+                self.assertEqual(model.stats.result_cycles, [left])
+                self.assertEqual(outputs[left], (RESULT, 0))
+                self.assertEqual(model.stats.displaced, displaced)
 
 
 if __name__ == "__main__":

@@ -27,17 +27,17 @@ class RegistersTest(unittest.TestCase):
 
     def test_first_line_is_kept(self):
         model = Registers()
-        model.edge(patrol_line=FIRST)
-        model.edge(patrol_line=SECOND)
-        model.edge(patrol_line=THIRD)
+        model.edge(patrol_line=FIRST, patrol_uncorrectable=True)
+        model.edge(patrol_line=SECOND, patrol_uncorrectable=True)
+        model.edge(patrol_line=THIRD, patrol_uncorrectable=True)
         self.assertEqual(model.read(PATROL_LOG), LOG_VALID | FIRST)
         self.assertEqual(model.read(STATUS), PATROL_UNCORRECTABLE)
         self.assertEqual(model.read(UNCORRECTABLE_COUNT), 3)
 
     def test_release_1_2_keeps_the_last_line(self):
         model = Registers("1.2")
-        model.edge(patrol_line=FIRST)
-        model.edge(patrol_line=SECOND)
+        model.edge(patrol_line=FIRST, patrol_uncorrectable=True)
+        model.edge(patrol_line=SECOND, patrol_uncorrectable=True)
         self.assertEqual(model.read(PATROL_LOG), LOG_VALID | SECOND)
         self.assertEqual(model.read(STATUS), PATROL_UNCORRECTABLE)
         self.assertEqual(model.read(UNCORRECTABLE_COUNT), 2)
@@ -60,19 +60,19 @@ class RegistersTest(unittest.TestCase):
         for release in ("1.2", "1.3"):
             with self.subTest(release=release):
                 model = Registers(release)
-                model.edge(patrol_line=FIRST)
-                model.edge(patrol_line=SECOND, write=CLEAR_PATROL)
+                model.edge(patrol_line=FIRST, patrol_uncorrectable=True)
+                model.edge(patrol_line=SECOND, patrol_uncorrectable=True, write=CLEAR_PATROL)
                 self.assertEqual(model.read(STATUS), PATROL_UNCORRECTABLE)
                 self.assertEqual(model.read(PATROL_LOG), LOG_VALID | SECOND)
-                model.edge(patrol_line=THIRD)
+                model.edge(patrol_line=THIRD, patrol_uncorrectable=True)
                 last = THIRD if release == "1.2" else SECOND
                 self.assertEqual(model.read(PATROL_LOG), LOG_VALID | last)
                 self.assertEqual(model.read(UNCORRECTABLE_COUNT), 3)
 
     def test_line_before_the_clear_is_not_logged(self):
         model = Registers()
-        model.edge(patrol_line=FIRST)
-        model.edge(patrol_line=SECOND)
+        model.edge(patrol_line=FIRST, patrol_uncorrectable=True)
+        model.edge(patrol_line=SECOND, patrol_uncorrectable=True)
         model.edge(write=CLEAR_PATROL)
         self.assertEqual(model.read(PATROL_LOG), LOG_VALID | FIRST)
         self.assertEqual(model.read(UNCORRECTABLE_COUNT), 2)
@@ -100,6 +100,17 @@ class RegistersTest(unittest.TestCase):
                 first = THIRD if release == "1.2" else SECOND
                 self.assertEqual(model.read(PATROL_LOG), LOG_VALID | first)
 
+    def test_count_at_class_and_log_at_drain(self):
+        model = Registers()
+        model.edge(patrol_uncorrectable=True)
+        self.assertEqual(model.read(UNCORRECTABLE_COUNT), 1)
+        self.assertEqual(model.read(STATUS), 0)
+        self.assertEqual(model.read(PATROL_LOG), 0)
+        model.edge(patrol_line=FIRST)
+        self.assertEqual(model.read(UNCORRECTABLE_COUNT), 1)
+        self.assertEqual(model.read(STATUS), PATROL_UNCORRECTABLE)
+        self.assertEqual(model.read(PATROL_LOG), LOG_VALID | FIRST)
+
     def test_sticky_extra_credit(self):
         model = Registers()
         model.edge(extra_credit=True, write=(STATUS, registers.EXTRA_CREDIT))
@@ -110,7 +121,8 @@ class RegistersTest(unittest.TestCase):
     def test_count_clear_keeps_its_cycle(self):
         model = Registers()
         model.edge(demand_uncorrectable=True)
-        model.edge(patrol_line=FIRST, demand_uncorrectable=True, write=(UNCORRECTABLE_COUNT, 0))
+        model.edge(patrol_uncorrectable=True, demand_uncorrectable=True,
+                   write=(UNCORRECTABLE_COUNT, 0))
         self.assertEqual(model.read(UNCORRECTABLE_COUNT), 2)
         model.uncorrectable_count = registers.COUNT_MAX
         model.edge(demand_uncorrectable=True)
