@@ -5,16 +5,10 @@ Isernia-ECC is one flat hard block per DDR5 channel, placed in the memory contro
 with the channel's command scheduler in its notch. These notes give you what the chip needs
 from the block and what the block needs from the chip. The ports and their rules are in
 *Isernia-ECC ports and registers*, and the derivations behind the figures are in
-*Isernia-ECC specification*. The figures come from release 1.1, the final database of the fifth
-route, built by the flow of commit 5e33291 on RTL 86455a5 (runs/route_fifth.rst). Its release
-run (``signoff run --release``) ends SIGNOFF PASS. The README names the release's commit.
-
-Release 1.2 supersedes these figures where they differ: its database is the seventh build
-(runs/build_seventh.rst), a clean checkout's ``make signoff``, whose release run ends SIGNOFF
-PASS. The views committed in ``views/`` are release 1.2's (commit d4d29fa). The pin and macro
-tables below come from the floorplan of the sixth and seventh builds, which moved the west edge's
-pins and turned the second mark table; figures below that name the sixth build were not
-remeasured on the seventh.
+*Isernia-ECC specification*. The figures come from release 1.2, the final database of the
+seventh build on RTL 86455a5 (runs/build_seventh.rst), a clean checkout's ``make signoff`` at
+c3c8671, whose release run (``signoff run --release`` at d4d29fa) ends SIGNOFF PASS. The views
+committed in ``views/`` are release 1.2's. The README names the release's commit.
 
 Views
 -----
@@ -23,8 +17,7 @@ Views
 writes every view to ``build/flow/views``. ``make -f flow/flow.mk flow-views`` writes them from
 a finished database alone and stops when a file of it is missing. The small text views are also committed in ``views/``, each with a first comment line that
 names the command that wrote it, and sign-off's rebuilt check proves them equal to the built
-ones. ``make -f flow/flow.mk flow-views-commit`` copies a fresh build into ``views/``. The committed
-views come from the final database of the seventh build (release 1.2).
+ones. ``make -f flow/flow.mk flow-views-commit`` copies a fresh build into ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -132,24 +125,23 @@ limit, and treat the block's 3% as already spent.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 30 30 40
 
    * - Rail
      - Worst static drop
      - Where
    * - VDD
-     - 11.6 mV, 1.65%
-     - (154.3, 72.6) um, in the channel between the two mark tables
+     - 9.13 mV, 1.30%
+     - beside the gated clock roots of the datapath's second codeword
    * - VSS
-     - 14.2 mV, 2.04%
-     - (154.3, 92.3) um, the same channel, above the mark tables
+     - 11.60 mV, 1.66%
+     - the south-west corner, at the clock leaf buffers near (6.1, 2.7) um
 
-These are the project's own static IR check (tests/power) on release 1.1 at 1.25 times 86.8 mW,
-with the SRAMs at 3 mW each, fed at the M9 straps under the bumps. The SRAM power rests on their
-typical-only Liberty, so the drop is an estimate. The reports are in ``ir/``. On the sixth build,
-whose mark tables abut, the same check gives 9.25 mV (1.32%) on VDD and 11.60 mV (1.66%) on VSS
-at 1.25 times 87.7 mW, the worst VDD drop at (204.1, 41.3) um and the worst VSS drop in the
-south-west corner (runs/build_sixth.rst).
+These are the project's own static IR check (tests/power) on release 1.2 at 1.25 times 87.67 mW,
+with the SRAMs at 3 mW each, fed at the M9 straps under the bumps (``make signoff``,
+runs/build_seventh.rst). Sign-off's own IR check gives 0.80% on VDD and 1.17% on VSS at the
+workload's power, against 2.4%. The SRAM power rests on their typical-only Liberty, so the drop is
+an estimate. The reports are in ``ir/``.
 
 Pins
 ----
@@ -241,32 +233,34 @@ The insertion delay is the clock's arrival at the block's registers, counted fro
    * - Clock
      - Corner
      - Mean insertion delay (ps)
-     - Earliest to latest register (ps)
+     - Port registers from the mean (ps)
    * - ``core_clk``
      - SS
-     - 411.2
-     - 40.6
+     - 446.4
+     - within 22.8
    * - ``core_clk``
      - FF
-     - 271.9
-     - 40.7
+     - 292.4
+     - within 22.2
    * - ``reg_clk``
      - SS
-     - 166.9
-     - 12.8
+     - 138.4
+     - within 4.5
    * - ``reg_clk``
      - FF
-     - 99.8
-     - 10.4
+     - 84.8
+     - within 4.5
+
+The insertion delays are the own target report of the seventh build, and the port register
+figures are sign-off's clocks check in release 1.2's release run at d4d29fa.
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the
 clock port. A budget of 360 ps on ``rr_*``, for example, means that the data must be stable at
 the pin 360 ps after the clock edge reaches a register at the mean arrival. Balance the chip's
 tree so that the scheduler's and the mesh stop's registers see core_clk at the block's mean
-arrival, and the budgets then hold as written. The block's port registers lie within
-21.1 ps of the mean at SS and 22.5 ps at FF, against sign-off's 44 ps and the 30 ps that the
-tree aims at. The budgets
-themselves are in *Isernia-ECC specification* (timing budget) and in the SDC.
+arrival, and the budgets then hold as written. The port registers' offsets in the table lie
+within sign-off's 44 ps and the 30 ps that the tree aims at. The budgets themselves are in
+*Isernia-ECC specification* (timing budget) and in the SDC.
 
 The Liberty model carries the clock port's own insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, and its input and output arcs count from the clock port, so a timer
@@ -308,7 +302,7 @@ database.
      - core_clk
      - 1,148 or 1,149
      - per chain in ``isernia_ecc_scan_chains.csv``
-     - ``syndrome/capture_data[1]``
+     - ``syndrome/capture_data[0]``
    * - 15
      - reg_clk
      - 91
@@ -325,44 +319,11 @@ from it is timed. Change it only while both clocks are stopped.
 Power
 -----
 
-The power figures come from the project's power run on the final netlist with the activity of
-the peak workload (the bench's ``test=workload`` over its measured window of 8,000 cycles, on the
-final netlist), at the typical corner and 0.7 V, with the extracted parasitics.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - Group
-     - Internal (mW)
-     - Switching (mW)
-     - Leakage (mW)
-     - Total (mW)
-   * - Sequential
-     - 13.85
-     - 2.14
-     - 0.01
-     - 16.00
-   * - Combinational
-     - 13.85
-     - 16.69
-     - 0.36
-     - 30.90
-   * - Clock
-     - 9.50
-     - 6.22
-     - 0.16
-     - 15.89
-   * - Macro (8 x 3 mW)
-     - n/a
-     - n/a
-     - n/a
-     - 24.00
-   * - Total
-     - n/a
-     - n/a
-     - n/a
-     - 86.78
+The project's own power run on release 1.2's final netlist gives 87.67 mW at the typical corner
+and 0.7 V, with the activity of the peak workload (the bench's ``test=workload`` over its
+measured window of 8,000 cycles), the extracted parasitics and the SRAMs at 3 mW each
+(``make signoff``, runs/build_seventh.rst). Sign-off's own power check gives 73.13 mW on the
+same workload. The split by group was not kept for release 1.2.
 
 Each SRAM counts 3 mW at peak access, an estimate from its abstract model. A macro whose clock
 is gated in the workload has the shortfall added, as the specification states.
@@ -411,57 +372,18 @@ the L is covered on every layer.
 Known limits
 ------------
 
-* The block is signed off: the whole sign-off run and the release run of the fifth route end
-  SIGNOFF PASS with an empty pending list (see the README). Hold at FF is met by 0.08 ps on one
-  internal path.
+* The block is signed off: release 1.2's release run at d4d29fa ends SIGNOFF PASS with 30
+  checks passed and nothing pending. Hold at FF is met by +10.65 ps.
 * The Liberty arcs are nominal. They carry neither the 5% OCV derate nor the clock
   uncertainty, which the chip's own constraints apply. Their input constraints are scalars at
   an ideal transition at the pin, so the delay of the chip's driver and wire is timed by the
-  chip. The input arcs equal the block's own timing within 0.01 ps (tests/views, fifth route).
-* The model states each output's wire inside the block as the pin's capacitance, and a timer
-  adds that to its load. Read so, the output arcs are later than the block's own timing on the
-  outputs whose pins face the scrub SRAMs on the west edge, because their buffers cannot stand at
-  the pin. The other sampled outputs agree within 3 ps, and the input arcs within 0.01 ps. These
-  arcs are pessimistic for setup into your registers by the amounts below, so tests/views fails
-  on them and ``make signoff`` exits with failure for that reason alone.
-
-  .. list-table::
-     :header-rows: 1
-
-     * - Output
-       - Clock
-       - View later than the block at SS (rise, fall)
-       - At FF (rise, fall)
-     * - ``rg_ack``
-       - reg_clk
-       - 13.0 ps, 10.4 ps
-       - 5.9 ps, 5.5 ps
-     * - ``rg_rdata[15]``
-       - reg_clk
-       - 12.7 ps, 10.5 ps
-       - 6.4 ps, 5.9 ps
-     * - ``rg_rdata[31]``
-       - reg_clk
-       - 9.0 ps, 7.4 ps
-       - 4.5 ps, 4.2 ps
-     * - ``scan_out[15]``
-       - reg_clk
-       - 11.0 ps, 8.7 ps
-       - 4.9 ps, 4.4 ps
-     * - ``scan_out[8]``
-       - core_clk
-       - 16.2 ps, 12.6 ps
-       - 6.7 ps, 6.2 ps
-
-  tests/views samples 30 of the ports. 42 outputs have their pins in a scrub SRAM's shadow
-  (``rg_ack``, every ``rg_rdata`` bit, and ``scan_out`` of chains 2 to 9 and 15). Those that
-  it does not sample were not compared and may be late by similar amounts. In the sixth build's
-  views no output pin lies in a shadow and these arcs agree within 3 ps, but ``cl_data[0]`` and
-  ``sw_valid`` are late at SS by 4.4 and 5.2 ps, and every arc agrees within 3 ps at FF.
+  chip.
+* tests/views compares 82 arcs of 30 sampled ports with the routed block's own timing at SS and
+  FF, and none differs beyond its bound on release 1.2 (``make signoff``, runs/build_seventh.rst).
+  The ports that it does not sample were not compared.
 * Each output arc carries the late clock-to-output delay only. The block's early arrival is
-  up to 18.4 ps earlier at FF in the sampled ports, so hold into the chip's registers from a block
-  output is optimistic when you time it from the model. Time those paths with the netlist and
-  SPEF, or allow that margin.
+  earlier, so hold into the chip's registers from a block output is optimistic when you time it
+  from the model. Time those paths with the netlist and SPEF, or allow a margin.
 * The model covers the functional mode. Time scan shift at the chip with the netlist, the SPEF
   and ``isernia_ecc_shift.sdc``.
 * Both SPEF files hold the same values, because ASAP7 ships one set of extraction rules.

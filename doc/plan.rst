@@ -902,17 +902,22 @@ selected with ``+test=``.
      - marked device plus one and two further errors, both codewords
      -
    * - credits
-     - zero credits, full FIFO, pending retries, earliest tag reuse
+     - zero credits, full FIFO, pending retries, earliest tag reuse, then after a core reset
+       three corrected lines under clean returns at every edge (the 256-cycle wait) and a
+       credit hold under returns at every edge (pending tags round robin within their bound)
      -
    * - patrol
-     - patrol classes, slot reuse, stale returns, drains under back-pressure
+     - patrol classes, slot reuse, stale returns, drains under back-pressure, then after a core
+       reset the request order at PATROL_INTERVAL 0 and the drain order with ``sw_ready`` on 2%
+       of edges and one uncorrectable line
      -
    * - learning
-     - thresholds, repeated single errors, marks in several regions, and from release 1.3
-       a hint at every edge on one subchannel across a learned mark write
+     - thresholds, repeated single errors, marks in several regions, a hint at every edge on
+       one subchannel across a learned mark write, then class-2 lines that finish during the
+       init sweep, which count nothing and learn no mark
      -
    * - patrol_log_first
-     - from release 1.3, PATROL_LOG after several uncorrectable patrol lines, STATUS clears
+     - PATROL_LOG after several uncorrectable patrol lines, STATUS clears
        through the register port, a line and a clear at one edge, and a core reset
      -
    * - registers
@@ -960,4 +965,6 @@ change and mends four defects found at the ports (design review findings R5 to R
 waits for both init sweeps, the scrub queue requests and drains its slots round robin, a
 finished result waits at most 256 cycles for R4, and a pending tag at most 16 cycles with a
 credit after the last. These add about 40 registers in four units, so release 1.4 is a new
-run of the whole flow on the same outline, floorplan and settings, not an ECO.
+run of the whole flow with the same floorplan rules and settings, not an ECO. Its cells take
+49.2% of the frozen box's free area, so the sizing rule grows the outline one step (runs/, eighth
+build), against the frozen outline.

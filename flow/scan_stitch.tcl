@@ -68,6 +68,7 @@ puts "Flops on core_clk: [llength [dict get $domains core_clk]], on reg_clk: [ll
 # Find synchronizer first stages and the stage each one feeds
 # A chain must never end on a first stage, so each one is followed in its chain by its second stage.
 set follower [dict create]
+set foreign_flops [dict create]
 foreach inst [dict keys $clock] {
   lassign [net_driver [[$inst findITerm D] getNet]] kind source
   set foreign [expr {($kind eq "port" && $source in {core_rst_n reg_rst_n})
@@ -76,6 +77,7 @@ foreach inst [dict keys $clock] {
   if {!$foreign} {
     continue
   }
+  dict set foreign_flops $inst 1
   set next {}
   set frontier [list [[$inst findITerm QN] getNet]]
   while {[llength $frontier]} {
@@ -145,6 +147,23 @@ dict for {first second} $follower {
     expr {$position < 0 ? $chain : [linsert $chain [expr {$position + 1}] $second]}
   }]
 }
+
+# End each chain on a flop whose data comes from its own clock
+# A flop that captures the other clock's data cannot be the last of a chain, so the last flop
+# that is neither such a flop nor a synchronizer stage moves to the end.
+set seconds [dict values $follower]
+set chains [lmap chain $chains {
+  if {[dict exists $foreign_flops [lindex $chain end]]} {
+    for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
+      set inst [lindex $chain $position]
+      if {![dict exists $foreign_flops $inst] && [lsearch -exact $seconds $inst] < 0} {
+        break
+      }
+    }
+    set chain [concat [lreplace $chain $position $position] [list $inst]]
+  }
+  set chain
+}]
 
 # Connect a new buffer between two nets, placed at a point
 proc add_buffer {name input output x y} {

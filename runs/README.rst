@@ -57,6 +57,15 @@ ECO 1, attempt 2      ECO route, extracted    -23.2     n/m       +10.6  n/a    
 ECO 1, attempt 3      ECO route, extracted    -13.6     n/m       +10.5  n/a       0       n/m         eco_patrol_log
 ECO 1, attempt 3      ECO repair, flow        +2.6      0         +10.5  n/a       0       n/m         eco_patrol_log
 ECO 1, attempt 3      signoff run (86bda34)   +2.6      0         +10.5  n/a       133     n/m         eco_patrol_log
+mends, comb. picks    scan stitching          -110.7    -1,292    n/a    n/a       n/a     n/m         port_defects
+mends, reg. picks     global placement        -48.0     -1,008    n/a    n/a       n/a     n/m         port_defects
+mends, drain yields   global placement        -31.6     -1,137    n/a    n/a       n/a     n/m         port_defects
+eighth build          global placement        +10.9     0         n/a    n/a       n/a     n/m         port_defects
+eighth build          detailed placement      +0.4      0         n/a    n/a       n/a     21,586 um2  port_defects
+eighth build          clock tree              -6.4      n/m       -8.5   n/a       n/a     22,957 um2  build_eighth
+eighth build          global route            +10.9     0         +17.2  0         n/a     n/m         build_eighth
+eighth build          detailed route          -6.3      -26       +4.4   0         0       23,198 um2  build_eighth
+eighth build          signoff run (57b43c8)   +2.2      0         +4.4   0         0       n/m         build_eighth
 ====================  ======================  ========  ========  =====  ========  ======  ==========  ================
 
 The second route's final figures are sign-off's, on the extracted layout. Its DRC figure is the

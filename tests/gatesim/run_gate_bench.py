@@ -30,7 +30,7 @@ CELL_FILES = [
 ]
 SEQUENTIAL = {"SDFHx1_ASAP7_75t_R", "ICGx1_ASAP7_75t_R"}
 TESTS = ["workload", "clean", "failed_device", "random16", "marked_errors", "credits", "patrol",
-         "learning", "registers", "resets", "contexts"]
+         "learning", "registers", "resets", "contexts", "patrol_log_first"]
 # Random start values from two seeds, and all ones
 STARTS = [("seed1", ["+verilator+rand+reset+2", "+verilator+seed+1"]),
           ("seed2", ["+verilator+rand+reset+2", "+verilator+seed+2"]),

@@ -10,28 +10,30 @@ outline whose top-right quarter holds the channel's command scheduler.
 ![routed layout](runs/route_seventh.png)
 
 Release 1.2 (commit d4d29fa, tag v1.2) is signed off: `signoff run signoff/isernia_ecc.toml --release`
-on its database ended SIGNOFF PASS, with 30 checks passing and nothing on the pending list. The
-database is the seventh build (runs/build_seventh.rst), which `make` rebuilds stage for stage from
-the frozen RTL (86455a5) and flow scripts at the pinned thread counts.
+on its database ended SIGNOFF PASS, with 30 checks passing and nothing on the pending list. Its
+database is the seventh build (runs/build_seventh.rst) of RTL 86455a5. The table below gives its
+figures, and its views are the ones in views/.
 
-Release 1.3 is not signed off yet. It is the block's first functional ECO, in which PATROL_LOG
-keeps the first uncorrectable patrol line and ID reads 0x1EC0_0101 (runs/eco_patrol_log.rst). A
-script copies the changed cones into release 1.2's database and routes only the touched nets,
-and its sign-off configuration is signoff/isernia_ecc_eco1.toml. On this session's build
-(`make signoff` at 86bda34, from a fresh build folder) every own check of the ECO passes, and its
-whole `signoff run --release` fails on routing (106 corner-spacing and end-of-line markers),
-drc (27 spacing markers on M2 to M4, all in the ECO's area, where the new wires meet the held
-ones) and record, and passes the other 28 checks, frozen, equiv and rtl among them (see the open
-items). These three are on signoff/pending. Release 1.2's configuration passes on the same
-build: SIGNOFF PASS, 30 checks passed. Figures in the table below
-name their run: "make signoff at 86bda34" is that build, whose runs of both configurations are in
-build/signoff. Where the ECO moved a figure, the row gives both.
+Release 1.4 is not signed off. Its RTL (commit 57b43c8) holds release 1.3's PATROL_LOG rule, which
+keeps the first uncorrectable patrol line (ID 0x1EC0_0101), and mends four defects found at the
+ports: learning now waits for both init sweeps, the scrub queue requests and drains its slots
+round robin, a finished result waits at most 256 cycles for R4, and a pending tag at most 16
+cycles with a credit (runs/port_defects.rst, design review R5 to R9). The bench, coverage and
+mutants pass on it. Its layout, the eighth build (runs/build_eighth.rst), passes 28 sign-off
+checks, setup +2.16 ps and hold at FF +4.35 ps among them, and fails goals and record: the mends
+add 464 um2 of cells, the floorplan's sizing rule grew the outline one step to 280.80 x 207.36 um,
+and `die_area_um2` is 58,227 against the frozen 56,734. Both items are on signoff/pending. Since
+that build the scan stitch keeps chain ends off flops that capture the other clock, and
+`make` builds that flow. Release 1.3, the ECO of the PATROL_LOG rule on release 1.2's database,
+was never signed off and is superseded by release 1.4's RTL.
 
 ## Targets
 
+The figures are release 1.2's. A run named "make signoff at 86bda34" built release 1.2's database again beside ECO 1, whose figures are given where they differed; release 1.4's eighth build is in runs/build_eighth.rst.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| peak-workload throughput | at least 1000 lines per 1000 cycles | 1000 | signoff bench (+test=workload), both configurations' runs, make signoff at 86bda34 |
+| peak-workload throughput (every sixteenth line with an extra symbol error) | at least 1000 lines per 1000 cycles | 1000 | signoff bench (+test=workload), both configurations' runs, make signoff at 86bda34 |
 | clean-line latency | at most 6 cycles | 6 | signoff bench (+test=clean), both configurations' runs, make signoff at 86bda34 |
 | iterative path rate | at most 12 cycles a line (8 + ceil(40 / CHIEN_POSITIONS) at 10 positions) | 12 | signoff bench (+test=failed_device), both configurations' runs, make signoff at 86bda34 |
 | retries of a random one-in-sixteen stream | under 1% of its extra-error lines | 0.6% | signoff bench (+test=random16), both configurations' runs, make signoff at 86bda34 |
@@ -98,14 +100,14 @@ memory and time are added to build/flow/stage_memory.log. On a fresh machine wit
 case, on a machine with nothing else running. The router takes nearly all of the machine's 48 GB,
 so another job beside it slows it through memory reclaim or stops it.
 
-On release 1.2 `make signoff` exits with success. Every own check passes, tests/views included
+On release 1.2 `make signoff` exits with success. On release 1.4's RTL it would exit with failure on sign-off's goals and record (runs/build_eighth.rst); the eighth build's own checks were not run. Every own check passes, tests/views included
 with 0 of 82 arcs failed at SS and at FF, and its `signoff run` ends SIGNOFF PASS
 (runs/build_seventh.rst).
 
 The design is one flat level, so flat timing across a hierarchy does not apply: `signoff` times the
 whole block flat in every mode and corner.
 
-The RTL is frozen at commit 86455a5 (doc/plan.rst, RTL freeze) with the outline of
+The RTL was frozen at commit 86455a5 (doc/plan.rst, RTL freeze), and release 1.4's RTL is 57b43c8, with the outline of
 276.48 x 205.20 um less the 138.24 x 102.60 um notch (`die_area_um2` 56,734). A later RTL change
 needs a reason from a report, a review finding or a failing test.
 
@@ -175,22 +177,35 @@ are outside the build, also need z3 and GNU patch.
   the corner loading is repeated in the tree, global route, ECO, slew ECO and final stages.
   Sharing them would change every stage's inputs and rebuild the block, so it was left for the
   next build. ECO 1's repair and final stages repeat the corner loading again, and the repair
-  stage holds a copy of the footprint ECO's search for failing path cells, because the frozen
-  stages' scripts cannot change.
-- ECO 1 is not signed off. Its route holds every untouched net as special wires in a scratch
-  session, and the router does not keep corner-spacing and end-of-line rules against special
-  wires: sign-off's routing check finds 106 such markers and drc 27 spacing markers on M2 to M4,
-  all between the ECO's new wires and held ones in its area (make signoff at 86bda34,
-  signoff/pending). Holding the neighbours as regular fixed wires, or a second routing pass in
-  the real database over the ECO's area only, was not tried.
-- ECO 1's route is not timing-driven: with the new cells placed and taken in SLVT, setup was
-  -13.6 ps on its own extraction before one round of 23 SLVT swaps (runs/eco_patrol_log.rst).
-  Most of its 146 rerouted nets are the wide address and data nets that the copied gates read,
-  and the nets whose wires crossed the new cells on M1 or M2.
-- ECO 1 copies 15 gates where the logic change is two terms, because the patched module was
-  synthesized again and its new gates are matched to existing nets only where z3 proves them
-  equal. A cone script that also matched complemented nets, or a hand-written patch, would copy
-  fewer.
+  stage holds a copy of the footprint ECO's search for failing path cells.
+- ECO 1 (release 1.3) was never signed off, and release 1.4 holds its change in the RTL instead.
+  Its scripts stay in eco/ and flow/eco1_*, outside the build and CI, and run at commit d836ed5
+  on release 1.2's database. There its route held every untouched net as special wires in a
+  scratch session, and the router kept no corner-spacing or end-of-line rule against them:
+  sign-off's routing check found 106 markers and drc 27 on M2 to M4, all between the ECO's new
+  wires and held ones (make signoff at 86bda34, signoff/pending). Its route was not
+  timing-driven, and it copied 15 gates where the logic change is two terms
+  (runs/eco_patrol_log.rst).
+- Under returns at every edge a stream never gets back the cycles it lost. Each forced result
+  or forced pending departure leaves one more line in the output FIFO, so in the credits run's
+  result_wait phase the data lines leave 7, 8 and then 9 cycles after their returns until the
+  stream ends. After a credit hold under such a stream the FIFO stays full and one line in 16
+  becomes a retry as long as the returns come at every edge (retry_wait: 112 zero-data retries,
+  against 34 on release 1.3's RTL, with about 34 of the 64 tags pending until the returns pause).
+  A DDR5 channel's returns leave gaps, which end both (runs/port_defects.rst).
+- A finished result gives way to no line until it has waited 256 cycles, above the longest wait
+  of the bench's random one-in-sixteen stream (156 cycles in 64,000 lines). A longer random
+  stream can wait longer now and then, and a marked-device line then leaves as a retry.
+- The credits run's retry_wait phase checks the pending bound with 8 cycles of FIFO lag, where
+  the ports and registers give 4. Two uncorrectable slots waiting at once, repeated slots in the
+  request order and more than three waiting results are not tested.
+- Mutant 109 of sign-off's draw survives: ``rdata_load`` inverted in the enable of the
+  ``rg_rdata`` clock gate of ``isernia_reg_port``. The register then loads at every reg_clk edge
+  but the one that raises ``rg_ack``. Its source ``read_data`` is loaded at the access and held
+  until the next one, at least two reg_clk edges before the acknowledge arrives, so ``rg_rdata``
+  is the same while ``rg_ack`` is 1, the only time it is defined. No test at the ports can tell
+  them apart (read from the RTL, not proved).
+- The round-robin pick is written twice, in ``isernia_scrub`` and ``isernia_output``.
 - The four-state simulation on the RTL does not notice a register-port reset that is never
   applied, because an `if` on an unknown value takes its `else` branch in RTL simulation. The same
   run on a netlist does notice it, and CI and `make signoff` run both.
@@ -218,7 +233,8 @@ are outside the build, also need z3 and GNU patch.
 
 | release | commit | database | verdict of `signoff run --release` |
 |---|---|---|---|
-| 1.3 | not released | ECO 1 on release 1.2 (runs/eco_patrol_log.rst): PATROL_LOG keeps the first uncorrectable patrol line, ID 0x1EC0_0101 | SIGNOFF FAIL at 86bda34 (routing, drc, record), not signed off |
+| 1.4 | not released | eighth build of RTL 57b43c8 (runs/build_eighth.rst): release 1.3's PATROL_LOG rule and the mends of the port defects | whole run at 57b43c8 (not --release): SIGNOFF FAIL on goals (outline grew to 58,227 um2) and record, 28 passed |
+| 1.3 | not released | ECO 1 on release 1.2 (runs/eco_patrol_log.rst): PATROL_LOG keeps the first uncorrectable patrol line, ID 0x1EC0_0101 | SIGNOFF FAIL at 86bda34 (routing, drc, record), not signed off; superseded |
 | 1.2 | d4d29fa | seventh build (runs/build_seventh.rst), a clean checkout's `make signoff` | SIGNOFF PASS, 30 passed, 37 min 50 s |
 | 1.1 | b54c4dd | fifth route (runs/route_fifth.rst) | SIGNOFF PASS, 30 passed, 37 min 21 s |
 | 1.0 | 9e9f4c2 | fourth route (runs/route_fourth.rst) | SIGNOFF FAIL on the electrical check (2 pins over the slew limit at SS, 1 at TT), not signed off |
