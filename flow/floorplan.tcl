@@ -6,11 +6,14 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Size the outline
-# The bounding box keeps an aspect of 1.35 and grows in steps of 2.16 um until the cells take 48% of
-# the core left free by macros and 3 um halos. The top-right quarter is the scheduler's notch.
+# Measure the cells against the frozen outline
+# The outline was sized at RTL freeze to put the cells at 48% of the core left free by macros and
+# 3 um halos. It stays fixed after the freeze, so a netlist that outgrows it stops here rather than
+# moving the pins and bumps. The top-right quarter is the scheduler's notch.
 set margin 1.08
 set halo 3.0
+set die_width 276.48
+set die_height 205.20
 set cell_area 0.0
 set macro_area 0.0
 set halo_area 0.0
@@ -25,19 +28,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $width * $height}]
   }
 }
-set die_height 99.36
-while 1 {
-  set die_width [expr {2.16 * round(1.35 * $die_height / 2.16)}]
-  set core_area [expr {($die_width - 2 * $margin) * ($die_height / 2 - 2 * $margin) + ($die_width / 2 - 2 * $margin) * $die_height / 2}]
-  set free_area [expr {$core_area - $macro_area - $halo_area}]
-  if {$cell_area <= 0.48 * $free_area} {
-    break
-  }
-  set die_height [expr {$die_height + 2.16}]
-}
+set core_area [expr {($die_width - 2 * $margin) * ($die_height / 2 - 2 * $margin) + ($die_width / 2 - 2 * $margin) * $die_height / 2}]
+set free_area [expr {$core_area - $macro_area - $halo_area}]
 puts [format "Outline %.2f x %.2f um, core %.0f um2, macros %.0f um2, halos %.0f um2, free %.0f um2" \
   $die_width $die_height $core_area $macro_area $halo_area $free_area]
 puts [format "Cells %.0f um2, %.1f%% of the free area" $cell_area [expr {100.0 * $cell_area / $free_area}]]
+if {$cell_area > 0.48 * $free_area} {
+  error [format "cells need %.0f um2 more to fit 48%% of the frozen outline" [expr {$cell_area - 0.48 * $free_area}]]
+}
 
 set corner_x [expr {$die_width / 2}]
 set corner_y [expr {$die_height / 2}]

@@ -198,10 +198,9 @@ module isernia_datapath (
       r3_syndrome_half <= syndromes[64*codeword +: 64];
     end
 
-    // Select the result here, where result_take reaches 256 bits, rather than gate every entry of
-    // the slow path with it.
+    // Result data is zero unless taken, so an OR merges it.
     always_ff @(posedge r4_gated_clock[codeword]) begin
-      r4_half <= result_take ? result_data[256*codeword +: 256] : corrected_data[256*codeword +: 256];
+      r4_half <= (corrected_data[256*codeword +: 256] & {256{!result_take}}) | result_data[256*codeword +: 256];
     end
 
     assign r1_data[256*codeword +: 256]    = r1_half;

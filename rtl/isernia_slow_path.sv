@@ -98,12 +98,13 @@ module isernia_slow_path #(
 
   // Select entries by pointer
   for (genvar entry = 0; entry < DEPTH; entry++) begin : select_entry
-    assign head_select[entry]  = head == INDEX_WIDTH'(entry);
+    assign head_select[entry]  = result_take && (head == INDEX_WIDTH'(entry));
     assign done_select[entry]  = done_index == INDEX_WIDTH'(entry);
     assign start_select[entry] = start_index == INDEX_WIDTH'(entry);
   end
 
   // Offer the oldest finished result
+  // result_data reads zero unless the result is taken, so the R4 rank can OR it in.
   assign result_valid  = (finished_count != '0) && !entry_tag[head][6];
   assign result_tag    = entry_tag[head][5:0];
   assign result_status = entry_failed[head] ? 3'd3 : 3'd2;
