@@ -10,7 +10,7 @@ makes the RTL hold the registers that synthesis keeps was read the same way, whi
 R3 gives the hazards of release 1.3's patrol log rule, and R4 corrects the reason given for the
 scheduler's hint rule, from a reading of the hint queue and the mark request in the RTL. R5 to R8
 are defects of release 1.3's RTL found at the ports, and R9 is the reading of every other
-fixed-priority pick that followed them. Bench runs are named by their ``+test=`` value, and runs/
+fixed-priority pick that followed them. R10 is the fit of their cells to the frozen outline. Bench runs are named by their ``+test=`` value, and runs/
 records by their topic.
 
 .. list-table::
@@ -289,3 +289,13 @@ records by their topic.
        at THRESHOLD, and the region's lines then carry the mark and stop counting.
      - Read from the RTL of ``isernia_scrub``, ``isernia_slow_path``, ``isernia_learning`` and
        ``isernia_context``. No test covers the reading itself.
+   * - R10
+     - serious
+     - The mends of R5 to R8 added 464 um2 of cells, which then took 49.2% of the frozen box's
+       free core. The floorplan stage's sizing rule grew the outline to 280.80 x 207.36 um,
+       so ``die_area_um2`` missed the frozen 56,734 um2 and the pins and bumps moved.
+     - R4 takes a finished result by OR again, as in release 1.3, and synthesis may use
+       XOR2xp5 and XNOR2xp5. The cells take 15,970 um2, 46.6%. The floorplan stage keeps the
+       frozen box and stops when the cells exceed 48% of its free core.
+     - The floorplan stage (it stops on a netlist at 48.3%), the floorplan check of CI, and
+       sign-off's goals (``die_area_um2``).
