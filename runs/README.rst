@@ -66,6 +66,12 @@ eighth build          clock tree              -6.4      n/m       -8.5   n/a    
 eighth build          global route            +10.9     0         +17.2  0         n/a     n/m         build_eighth
 eighth build          detailed route          -6.3      -26       +4.4   0         0       23,198 um2  build_eighth
 eighth build          signoff run (57b43c8)   +2.2      0         +4.4   0         0       n/m         build_eighth
+ninth build           synthesis, floorplan    n/m       n/m       n/a    n/a       n/a     15,970 um2  build_ninth
+ninth build           global placement        -44.3     n/m       n/a    n/a       n/a     n/m         build_ninth
+ninth build           detailed placement      -0.5      n/m       n/a    n/a       n/a     20,735 um2  build_ninth
+ninth build           clock tree              -2.8      n/m       -5.0   n/a       n/a     21,974 um2  build_ninth
+ninth build           global route            +10.2     0         +19.2  0         n/a     22,256 um2  build_ninth
+ninth build           footprint ECO           +1.7      0         +8.1   0         0       22,256 um2  build_ninth
 ====================  ======================  ========  ========  =====  ========  ======  ==========  ================
 
 The second route's final figures are sign-off's, on the extracted layout. Its DRC figure is the

@@ -7,29 +7,32 @@ and scrubs memory in the background through a 64-line scrub queue. The block is 
 at a 1.125 GHz core clock, with eight fakeram7 SRAM macros, full scan in 16 chains, and an L-shaped
 outline whose top-right quarter holds the channel's command scheduler.
 
-![routed layout](runs/route_seventh.png)
+![routed layout](runs/route_ninth.png)
 
 Release 1.2 (commit d4d29fa, tag v1.2) is signed off: `signoff run signoff/isernia_ecc.toml --release`
 on its database ended SIGNOFF PASS, with 30 checks passing and nothing on the pending list. Its
 database is the seventh build (runs/build_seventh.rst) of RTL 86455a5. The table below gives its
 figures, and its views are the ones in views/.
 
-Release 1.4 is not signed off. Its RTL (commit 57b43c8) holds release 1.3's PATROL_LOG rule, which
-keeps the first uncorrectable patrol line (ID 0x1EC0_0101), and mends four defects found at the
-ports: learning now waits for both init sweeps, the scrub queue requests and drains its slots
+Release 1.4 is not signed off. Its RTL (commit d637eef) holds release 1.3's PATROL_LOG rule,
+which keeps the first uncorrectable patrol line (ID 0x1EC0_0101), and mends four defects found at
+the ports: learning now waits for both init sweeps, the scrub queue requests and drains its slots
 round robin, a finished result waits at most 256 cycles for R4, and a pending tag at most 16
 cycles with a credit (runs/port_defects.rst, design review R5 to R9). The bench, coverage and
-mutants pass on it. Its layout, the eighth build (runs/build_eighth.rst), passes 28 sign-off
-checks, setup +2.16 ps and hold at FF +4.35 ps among them, and fails goals and record: the mends
-add 464 um2 of cells, the floorplan's sizing rule grew the outline one step to 280.80 x 207.36 um,
-and `die_area_um2` is 58,227 against the frozen 56,734. Both items are on signoff/pending. Since
-that build the scan stitch keeps chain ends off flops that capture the other clock, and
-`make` builds that flow. Release 1.3, the ECO of the PATROL_LOG rule on release 1.2's database,
-was never signed off and is superseded by release 1.4's RTL.
+mutants pass on it. The mends first took the cells to 49.2% of the frozen outline's free core
+(runs/build_eighth.rst). R4 again takes a finished result by OR, as in release 1.3, and synthesis
+may use XOR2xp5 and XNOR2xp5, so the cells take 46.6% and the outline stays frozen (design review
+R10). Its layout, the ninth build (runs/build_ninth.rst), routes with 0 violations, and sign-off's
+slack check passes (setup +1.7 ps, hold at FF +8.1 ps) after the footprint ECO slowed one hold
+buffer. It fails sign-off's clocks check: 13 register clock pins exceed 60 ps of slew at TT
+(108.9 ps at most), where the tree builder hung two registers on branch nets and left one small
+tree's only leaf buffer 40 um from its registers. The item is on signoff/pending, and its fix
+belongs in the tree stage, which routes the block again. Release 1.3, the ECO of the PATROL_LOG
+rule on release 1.2's database, was never signed off and is superseded by release 1.4's RTL.
 
 ## Targets
 
-The figures are release 1.2's. A run named "make signoff at 86bda34" built release 1.2's database again beside ECO 1, whose figures are given where they differed; release 1.4's eighth build is in runs/build_eighth.rst.
+The figures are release 1.2's. A run named "make signoff at 86bda34" built release 1.2's database again beside ECO 1, whose figures are given where they differed. Release 1.4's builds are in runs/build_eighth.rst and runs/build_ninth.rst.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -100,14 +103,14 @@ memory and time are added to build/flow/stage_memory.log. On a fresh machine wit
 case, on a machine with nothing else running. The router takes nearly all of the machine's 48 GB,
 so another job beside it slows it through memory reclaim or stops it.
 
-On release 1.2 `make signoff` exits with success. On release 1.4's RTL it would exit with failure on sign-off's goals and record (runs/build_eighth.rst); the eighth build's own checks were not run. Every own check passes, tests/views included
+On release 1.2 `make signoff` exits with success. On release 1.4's ninth build it would exit with failure on sign-off's clocks check (runs/build_ninth.rst); its parts were run one by one there rather than through `make signoff`. Every own check passes, tests/views included
 with 0 of 82 arcs failed at SS and at FF, and its `signoff run` ends SIGNOFF PASS
 (runs/build_seventh.rst).
 
 The design is one flat level, so flat timing across a hierarchy does not apply: `signoff` times the
 whole block flat in every mode and corner.
 
-The RTL was frozen at commit 86455a5 (doc/plan.rst, RTL freeze), and release 1.4's RTL is 57b43c8, with the outline of
+The RTL was frozen at commit 86455a5 (doc/plan.rst, RTL freeze), and release 1.4's RTL is d637eef, with the outline of
 276.48 x 205.20 um less the 138.24 x 102.60 um notch (`die_area_um2` 56,734). A later RTL change
 needs a reason from a report, a review finding or a failing test.
 
@@ -146,6 +149,18 @@ are outside the build, also need z3 and GNU patch.
   117 um away. With registers moved to their nearest leaf at the tree stage, release 1.2 reads
   54.2 ps on the slowest clock pin against 60. The flow's own reports time the clock pins at SS
   and FF only.
+- Clock slew at TT fails on release 1.4's ninth build on 13 register clock pins (108.9 ps at
+  most, against 60). The tree builder hung `slow_return_data[275]` and `r3_half[64]` on nets that
+  also drive leaf buffers, and the tree of `learning/buffer_clock` has one leaf buffer about
+  40 um from its eleven registers. The tree stage moves only registers more than 50 um from a leaf.
+  A routed ECO that moved the two registers stopped with DRT-1231 on an untouched scan-enable pin
+  and was taken out (runs/build_ninth.rst, signoff/pending).
+- The footprint ECO may give a failing hold path's BUFx2 the hold cell HB2xp67 of the same size,
+  only where the buffer's routed output lands on the output bar that both cells share. The check
+  reads the M1 vias of the output net only, and sign-off's routing and drc checks judge the result.
+- XOR2xp5 and XNOR2xp5 are used although the platform leaves every xp cell out to ease
+  congestion. The ninth build routed with 0 violations in 7 iterations and 1 h 14 min, against 8
+  and 1 h 10 min on the eighth build.
 - In a trial placement (RTL 6b52c7b) the tree builder left one clock gate's clock pin unconnected,
   without a warning, where it had moved two gates 1 dbu apart. The scan restitching stops on the
   unclocked registers, but the flow does not repair such a gate.
@@ -233,7 +248,7 @@ are outside the build, also need z3 and GNU patch.
 
 | release | commit | database | verdict of `signoff run --release` |
 |---|---|---|---|
-| 1.4 | not released | eighth build of RTL 57b43c8 (runs/build_eighth.rst): release 1.3's PATROL_LOG rule and the mends of the port defects | whole run at 57b43c8 (not --release): SIGNOFF FAIL on goals (outline grew to 58,227 um2) and record, 28 passed |
+| 1.4 | not released | ninth build of RTL d637eef (runs/build_ninth.rst): release 1.3's PATROL_LOG rule and the mends of the port defects, on the frozen outline | RELEASE_VERDICT |
 | 1.3 | not released | ECO 1 on release 1.2 (runs/eco_patrol_log.rst): PATROL_LOG keeps the first uncorrectable patrol line, ID 0x1EC0_0101 | SIGNOFF FAIL at 86bda34 (routing, drc, record), not signed off; superseded |
 | 1.2 | d4d29fa | seventh build (runs/build_seventh.rst), a clean checkout's `make signoff` | SIGNOFF PASS, 30 passed, 37 min 50 s |
 | 1.1 | b54c4dd | fifth route (runs/route_fifth.rst) | SIGNOFF PASS, 30 passed, 37 min 21 s |
