@@ -8,7 +8,10 @@ from the block and what the block needs from the chip. The ports and their rules
 *Isernia-ECC specification*. The figures come from release 1.2, the final database of the
 seventh build on RTL 86455a5 (runs/build_seventh.rst), a clean checkout's ``make signoff`` at
 c3c8671, whose release run (``signoff run --release`` at d4d29fa) ends SIGNOFF PASS. The views
-committed in ``views/`` are release 1.2's. The README names the release's commit.
+committed in ``views/`` are those of release 1.4's ninth build (runs/build_ninth.rst), which
+keeps release 1.2's outline, pins and bumps but is not signed off, because 13 register clock pins
+exceed the 60 ps slew limit at TT. Use them to start integration, and take the timing figures
+below as release 1.2's until release 1.4 is signed off. The README names the release's commit.
 
 Views
 -----
