@@ -184,3 +184,14 @@ at its registers. It needs the block routed again (about 2 h 10 min from the tre
 fit here. The item is on signoff/pending.
 
 .. image:: route_ninth.png
+
+Own checks
+----------
+
+Run one by one on this build rather than through ``make signoff``: scan shift on the final
+database (16 chains, PASS), four-state on the final netlist (PASS), the gate bench on the final
+netlist (PASS, 524 s), the target report (SLVT 27.1% of 123,101 cells, utilization 50.9% after
+the tree, repair and routing, core_clk insertion 414.5 ps at SS and 274.7 ps at FF, port
+registers within 23.8 ps of the mean at SS and 28.8 ps at FF, PASS), the own power and IR check
+(83.5 mW at TT with the SRAMs at 3 mW each, and at 1.25 times that VDD drops 8.87 mV, 1.27%, and VSS 11.60 mV, 1.65%, PASS), and tests/views, which fails on 1 of 82 arcs: the
+rise delay of ``sw_data[264]`` at SS differs by 3.39 ps against the 3.0 ps bound.

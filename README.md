@@ -155,6 +155,9 @@ are outside the build, also need z3 and GNU patch.
   40 um from its eleven registers. The tree stage moves only registers more than 50 um from a leaf.
   A routed ECO that moved the two registers stopped with DRT-1231 on an untouched scan-enable pin
   and was taken out (runs/build_ninth.rst, signoff/pending).
+- tests/views fails on release 1.4's ninth build on 1 of 82 arcs: the rise delay of
+  `sw_data[264]` at SS is 630.2 ps in the view against 626.8 ps on the routed block, 3.39 ps
+  apart against the test's 3.0 ps bound (a 1.21 fF pin). The other 81 arcs pass, at FF too.
 - The footprint ECO may give a failing hold path's BUFx2 the hold cell HB2xp67 of the same size,
   only where the buffer's routed output lands on the output bar that both cells share. The check
   reads the M1 vias of the output net only, and sign-off's routing and drc checks judge the result.
@@ -221,6 +224,10 @@ are outside the build, also need z3 and GNU patch.
   is the same while ``rg_ack`` is 1, the only time it is defined. No test at the ports can tell
   them apart (read from the RTL, not proved).
 - The round-robin pick is written twice, in ``isernia_scrub`` and ``isernia_output``.
+- The scan shift simulation prints the SRAM models' own errors about inputs that change between
+  clock edges (4,128 lines on the ninth build's placed netlist, 4,373 on its final one), because
+  shift mode toggles the macros' inputs, and it passes on the chains' outputs alone. It reads
+  none of those lines, so an SRAM error in shift mode would go unnoticed there.
 - The four-state simulation on the RTL does not notice a register-port reset that is never
   applied, because an `if` on an unknown value takes its `else` branch in RTL simulation. The same
   run on a netlist does notice it, and CI and `make signoff` run both.
