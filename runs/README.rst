@@ -72,6 +72,7 @@ ninth build           detailed placement      -0.5      n/m       n/a    n/a    
 ninth build           clock tree              -2.8      n/m       -5.0   n/a       n/a     21,974 um2  build_ninth
 ninth build           global route            +10.2     0         +19.2  0         n/a     22,256 um2  build_ninth
 ninth build           footprint ECO           +1.7      0         +8.1   0         0       22,256 um2  build_ninth
+ninth build           signoff run (a7e1e0a)   +1.7      0         +8.1   0         0       n/m         build_ninth
 ====================  ======================  ========  ========  =====  ========  ======  ==========  ================
 
 The second route's final figures are sign-off's, on the extracted layout. Its DRC figure is the

@@ -183,6 +183,38 @@ routing: move each register off a net that drives the tree's buffers, and place 
 at its registers. It needs the block routed again (about 2 h 10 min from the tree), which did not
 fit here. The item is on signoff/pending.
 
+Sign-off
+--------
+
+``signoff run signoff/isernia_ecc.toml --record -j 10`` on this build, with its views committed
+(d7a7e55): SIGNOFF OPEN, 28 passed, open: clocks (the 13 pins above, on signoff/pending). The run
+took about 54 minutes. Its figures were written to runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - goals
+     - pass, ``die_area_um2`` 56,734 (the frozen box)
+   * - setup at SS
+     - +1.68 ps
+   * - hold
+     - +8.13 ps at FF
+   * - routing, drc, lvs
+     - pass
+   * - IR drop
+     - pass
+   * - power
+     - 70.17 mW at TT on the workload
+   * - wire
+     - 1,019,300 um
+   * - synthesized cells
+     - 112,610
+
+Every other check passed: rtl, equiv, gatesim (24 of 24), electrical, corners, sdc, crossings and
+the rest. ``--release`` was not run, since an open item fails it.
+
 .. image:: route_ninth.png
 
 Own checks

@@ -24,7 +24,7 @@ mutants pass on it. The mends first took the cells to 49.2% of the frozen outlin
 may use XOR2xp5 and XNOR2xp5, so the cells take 46.6% and the outline stays frozen (design review
 R10). Its layout, the ninth build (runs/build_ninth.rst), routes with 0 violations, and sign-off's
 slack check passes (setup +1.7 ps, hold at FF +8.1 ps) after the footprint ECO slowed one hold
-buffer. It fails sign-off's clocks check: 13 register clock pins exceed 60 ps of slew at TT
+buffer. The whole `signoff run` (with --record) ends SIGNOFF OPEN: 28 checks pass, goals among them at the frozen 56,734 um2, and the clocks check fails: 13 register clock pins exceed 60 ps of slew at TT
 (108.9 ps at most), where the tree builder hung two registers on branch nets and left one small
 tree's only leaf buffer 40 um from its registers. The item is on signoff/pending, and its fix
 belongs in the tree stage, which routes the block again. Release 1.3, the ECO of the PATROL_LOG
@@ -255,7 +255,7 @@ are outside the build, also need z3 and GNU patch.
 
 | release | commit | database | verdict of `signoff run --release` |
 |---|---|---|---|
-| 1.4 | not released | ninth build of RTL d637eef (runs/build_ninth.rst): release 1.3's PATROL_LOG rule and the mends of the port defects, on the frozen outline | RELEASE_VERDICT |
+| 1.4 | not released | ninth build of RTL d637eef (runs/build_ninth.rst): release 1.3's PATROL_LOG rule and the mends of the port defects, on the frozen outline | whole run at a7e1e0a (not --release, with --record): SIGNOFF OPEN, 28 passed, open: clocks (13 clock pins over 60 ps at TT); goals pass at 56,734 um2 |
 | 1.3 | not released | ECO 1 on release 1.2 (runs/eco_patrol_log.rst): PATROL_LOG keeps the first uncorrectable patrol line, ID 0x1EC0_0101 | SIGNOFF FAIL at 86bda34 (routing, drc, record), not signed off; superseded |
 | 1.2 | d4d29fa | seventh build (runs/build_seventh.rst), a clean checkout's `make signoff` | SIGNOFF PASS, 30 passed, 37 min 50 s |
 | 1.1 | b54c4dd | fifth route (runs/route_fifth.rst) | SIGNOFF PASS, 30 passed, 37 min 21 s |
