@@ -210,7 +210,7 @@ took about 54 minutes. Its figures were written to runs/signoff.csv.
    * - wire
      - 1,019,300 um
    * - synthesized cells
-     - 112,610
+     - 112,621 (synthesis report)
 
 Every other check passed: rtl, equiv, gatesim (24 of 24), electrical, corners, sdc, crossings and
 the rest. ``--release`` was not run, since an open item fails it.
