@@ -83,57 +83,242 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable -repair_clock_nets
 
-# Move registers that the tree left far from their leaf
+# Mend the built trees where the tree builder leaves long wires at clock pins
 # The tree builder clusters sinks without regard to the notch. On the sixth build it hung the
 # cl_credit register at (135.1, 176.3) um on a leaf whose buffer the notch had pushed to
 # (176.7, 102.3) um, 117 um away, and that clock pin reached 84.3 ps of slew at TT against 60.
-# A register more than 50 um from its leaf's driver moves to the nearest leaf of the same tree.
-set micron [$block getDbUnitsPerMicron]
-set leaves [dict create]
-foreach net [$block getNets] {
-  if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] match tree]} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        dict lappend leaves $tree [list $net $x $y]
+# On the ninth build it hung two registers on branch nets, which also drive the leaf buffers over
+# 35 um (108.9 and 82.1 ps at TT), and it left the only leaf buffer of the learning buffer's gate
+# about 40 um from its eleven registers (72 to 79 ps).
+# A net's sinks are tree buffers (a buffer or inverter whose output is connected), dummy loads
+# (whose output is open) and clock pins. A leaf net has clock pins and no tree buffer; a branch
+# net has tree buffers. A tree is named by its root net, which the walk up through buffers and
+# inverters reaches.
+proc tree_cell {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+proc tree_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![tree_cell [$driver getInst]]} {
+      return $net
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
       }
     }
+    if {$input eq ""} {
+      return $net
+    }
+    set net $input
+  }
+  return $net
+}
+# {net {tree buffers} {dummy loads} {clock pins}}
+proc clock_net_sinks {net} {
+  set buffers {}
+  set dummies {}
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[tree_cell $inst]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend buffers $iterm
+      } else {
+        lappend dummies $iterm
+      }
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return [list $buffers $dummies $pins]
+}
+proc clock_tree_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {([string match clknet_* [$net getName]] || [$net getSigType] eq "CLOCK") && [$net getFirstOutput] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+proc driver_xy {net} {
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  return [list $x $y]
+}
+
+set micron [$block getDbUnitsPerMicron]
+
+# Leaf nets of each tree, {root name {{net x y} ...}}, and the branch nets that hold clock pins
+proc tree_leaves {} {
+  set leaves [dict create]
+  set branches {}
+  foreach net [clock_tree_nets] {
+    lassign [clock_net_sinks $net] buffers dummies pins
+    if {[llength $buffers]} {
+      if {[llength $pins]} {
+        lappend branches $net
+      }
+    } elseif {[llength $pins]} {
+      dict lappend leaves [[tree_root $net] getName] [concat $net [driver_xy $net]]
+    }
+  }
+  return [list $leaves $branches]
+}
+
+# Only register clock pins move. Clock gates stay where the tree builder put them, on its delay
+# nets among others, since the gated branches are balanced after this.
+proc register_pin {iterm} {
+  return [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]
+}
+
+# Move a register's clock pin to the nearest leaf of its tree: one on a branch net (distance
+# empty) whatever its distance, if that leaf is within 50 um, and one on a leaf only to a nearer
+# leaf
+proc move_to_leaf {iterm from candidates distance reason} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set best 1e18
+  foreach candidate $candidates {
+    lassign $candidate other other_x other_y
+    set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+    if {$other ne $from && $other_distance < $best} {
+      set nearest $other
+      set best $other_distance
+    }
+  }
+  if {$nearest eq "" || ($distance ne "" && $best >= $distance)} {
+    return 0
+  }
+  if {$distance eq "" && $best > 50 * $micron} {
+    puts [format "Warning: %s stays on branch net %s, its nearest leaf %s is %.1f um away" \
+      [[$iterm getInst] getName] [$from getName] [$nearest getName] [expr {$best / double($micron)}]]
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $nearest
+  puts [format "%s moved from %s (%s) to %s (%.1f um)" [[$iterm getInst] getName] [$from getName] \
+    $reason [$nearest getName] [expr {$best / double($micron)}]]
+  return 1
+}
+
+# A leaf buffer more than 20 um from its clock pins' centre moves there, with its dummy loads
+# The detailed placement after the repairs legalizes it.
+proc centre_leaf_buffers {} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set moved 0
+  foreach net [clock_tree_nets] {
+    lassign [clock_net_sinks $net] buffers dummies pins
+    if {[llength $buffers] || ![llength $pins]} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![tree_cell $driver]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {round($sum_x / [llength $pins])}]
+    set centre_y [expr {round($sum_y / [llength $pins])}]
+    lassign [driver_xy $net] driver_x driver_y
+    set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+    if {$distance <= 20 * $micron} {
+      continue
+    }
+    set shift_x [expr {$centre_x - $driver_x}]
+    set shift_y [expr {$centre_y - $driver_y}]
+    foreach inst [concat $driver [lmap iterm $dummies {$iterm getInst}]] {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
+      $inst setPlacementStatus PLACED
+    }
+    incr moved
+    puts [format "%s of %s (%d clock pins) moved %.1f um to their centre (%.1f, %.1f)" [$driver getName] \
+      [$net getName] [llength $pins] [expr {$distance / double($micron)}] \
+      [expr {$centre_x / double($micron)}] [expr {$centre_y / double($micron)}]]
+  }
+  puts "$moved leaf buffers moved to their clock pins"
+}
+
+# Registers on a branch net go to the nearest leaf of the same tree
+lassign [tree_leaves] leaves branches
+set moved 0
+foreach net $branches {
+  set root [[tree_root $net] getName]
+  lassign [clock_net_sinks $net] buffers dummies pins
+  foreach iterm $pins {
+    if {![register_pin $iterm]} {
+      continue
+    }
+    if {![dict exists $leaves $root]} {
+      puts "Warning: [[$iterm getInst] getName] stays on branch net [$net getName], its tree $root has no leaf"
+      continue
+    }
+    incr moved [move_to_leaf $iterm $net [dict get $leaves $root] "" "branch net"]
   }
 }
+puts "$moved registers moved off branch nets"
+
+# Leaf buffers go to their clock pins, then a register more than 50 um from its leaf's driver
+# goes to the nearest leaf of the same tree, and the leaf buffers are centred again
+centre_leaf_buffers
+lassign [tree_leaves] leaves branches
 set moved 0
-dict for {tree drivers} $leaves {
-  foreach entry $drivers {
+dict for {root entries} $leaves {
+  foreach entry $entries {
     lassign $entry net driver_x driver_y
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+    lassign [clock_net_sinks $net] buffers dummies pins
+    foreach iterm $pins {
+      if {![register_pin $iterm]} {
         continue
       }
       lassign [$iterm getAvgXY] found x y
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$distance <= 50 * $micron} {
-        continue
-      }
-      set nearest $net
-      set best $distance
-      foreach candidate $drivers {
-        lassign $candidate other other_x other_y
-        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-        if {$other_distance < $best} {
-          set nearest $other
-          set best $other_distance
-        }
-      }
-      if {$nearest ne $net} {
-        $iterm disconnect
-        $iterm connect $nearest
-        incr moved
-        puts [format "%s moved from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] [$net getName] \
-          [expr {$distance / double($micron)}] [$nearest getName] [expr {$best / double($micron)}]]
+      if {$distance > 50 * $micron} {
+        incr moved [move_to_leaf $iterm $net $entries $distance \
+          [format "%.1f um" [expr {$distance / double($micron)}]]]
       }
     }
   }
 }
 puts "$moved registers moved to a nearer leaf"
+centre_leaf_buffers
+
+# Report the clock pins furthest from their drivers
+set far {}
+foreach net [clock_tree_nets] {
+  lassign [clock_net_sinks $net] buffers dummies pins
+  lassign [driver_xy $net] driver_x driver_y
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    lappend far [list [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($micron)}] \
+      [[$iterm getInst] getName] [$net getName] [llength $buffers]]
+  }
+}
+set far [lsort -real -decreasing -index 0 $far]
+set over 0
+foreach entry $far {
+  if {[lindex $entry 0] > 30} {
+    incr over
+  }
+}
+puts "Clock pins over 30 um from their driver: $over of [llength $far]"
+foreach entry [lrange $far 0 9] {
+  lassign $entry distance name net buffers
+  puts [format "  %.1f um %s on %s (%d tree buffers on the net)" $distance $name $net $buffers]
+}
 
 # Hang each SRAM on the nearest leaf of its register tree
 foreach {iterm clock_net} $sram_clocks {

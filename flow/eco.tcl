@@ -209,6 +209,21 @@ proc worst_slacks {} {
   set_case_analysis 0 [get_ports scan_en]
   return [list $hold [sta::worst_slack -max]]
 }
+# Swap a cell's master, and keep the swap only if hold improves and setup stays met or no worse
+# hold_now and setup_now are the caller's worst slacks, renewed when a swap is kept.
+proc keep_swap {name inst master other} {
+  upvar 1 hold_now hold_now setup_now setup_now
+  $inst swapMaster $other
+  lassign [worst_slacks] hold_new setup_new
+  if {$hold_new > $hold_now && $setup_new >= min(0.0, $setup_now)} {
+    puts "$name: [$master getName] swapped to [$other getName] for hold"
+    set hold_now $hold_new
+    set setup_now $setup_new
+    return 1
+  }
+  $inst swapMaster $master
+  return 0
+}
 for {set round 1} {$round <= 3} {incr round} {
   lassign [worst_slacks] hold_now setup_now
   if {$hold_now >= 0} {
@@ -226,16 +241,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$other eq "NULL" || [$other getName] eq [$master getName]} {
       continue
     }
-    $inst swapMaster $other
-    lassign [worst_slacks] hold_new setup_new
-    if {$hold_new > $hold_now && $setup_new >= min(0.0, $setup_now)} {
-      puts "$name: [$master getName] swapped to [$other getName] for hold"
-      set hold_now $hold_new
-      set setup_now $setup_new
-      incr kept
-    } else {
-      $inst swapMaster $master
-    }
+    incr kept [keep_swap $name $inst $master $other]
   }
   puts "Hold round $round: $kept cells swapped"
   if {!$kept} {
@@ -308,16 +314,7 @@ if {$hold_now < 0} {
       puts "$name: output wire is off the shared bar, kept as [$master getName]"
       continue
     }
-    $inst swapMaster $slower
-    lassign [worst_slacks] hold_new setup_new
-    if {$hold_new > $hold_now && $setup_new >= min(0.0, $setup_now)} {
-      puts "$name: [$master getName] swapped to [$slower getName] for hold"
-      set hold_now $hold_new
-      set setup_now $setup_new
-      incr kept
-    } else {
-      $inst swapMaster $master
-    }
+    incr kept [keep_swap $name $inst $master $slower]
     if {$hold_now >= 0} {
       break
     }

@@ -195,7 +195,7 @@ are outside the build, also need z3 and GNU patch.
   the corner loading is repeated in the tree, global route, ECO, slew ECO and final stages.
   Sharing them would change every stage's inputs and rebuild the block, so it was left for the
   next build. ECO 1's repair and final stages repeat the corner loading again, and the repair
-  stage holds a copy of the footprint ECO's search for failing path cells. The footprint ECO's hold-buffer swap repeats the keep-or-undo test of its voltage swaps.
+  stage holds a copy of the footprint ECO's search for failing path cells.
 - ECO 1 (release 1.3) was never signed off, and release 1.4 holds its change in the RTL instead.
   Its scripts stay in eco/ and flow/eco1_*, outside the build and CI, and run at commit d836ed5
   on release 1.2's database. There its route held every untouched net as special wires in a
