@@ -1,9 +1,10 @@
 # Isernia-ECC routed ECO stages
 
-.PHONY: flow-eco flow-eco-slew
+.PHONY: flow-eco flow-eco-slew flow-eco-clock
 
 flow-eco-slew: $(FLOW_RESULTS)/5_3_eco_slew.odb
 flow-eco: $(FLOW_RESULTS)/5_4_eco.odb
+flow-eco-clock: $(FLOW_RESULTS)/5_5_eco_clock.odb
 
 # Buffers for the pins over the slew limit on the routed wires, and the block routed again along
 # the kept guides; the stage extracts the routed database in a session of its own and writes the
@@ -18,3 +19,11 @@ $(FLOW_STAMPS)/eco.sha1: $(FLOW_RESULTS)/5_3_eco_slew.odb flow/eco.tcl flow/load
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.sha1
 	$(call FLOW_STAGE_ROUTE,eco)
+
+# Faster threshold voltage for the tree's balance buffers ahead of port registers clocked late,
+# on the footprint ECO's database and parasitics; every wire is kept
+$(FLOW_STAMPS)/eco_clock.sha1: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.spef flow/eco_clock.tcl flow/load.tcl \
+  flow/port_registers.tcl constraints/isernia_ecc_func.sdc
+
+$(FLOW_RESULTS)/5_5_eco_clock.odb: $(FLOW_STAMPS)/eco_clock.sha1
+	$(call FLOW_STAGE_ROUTE,eco_clock)

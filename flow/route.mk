@@ -10,7 +10,7 @@ flow-final: $(FLOW_RESULTS)/6_final.gds
 $(FLOW_STAMPS)/cts.sha1: $(FLOW_RESULTS)/3_3_detail_place.odb flow/cts.tcl flow/port_registers.tcl flow/scan_reorder.tcl flow/load.tcl constraints/isernia_ecc_func.sdc
 $(FLOW_STAMPS)/global_route.sha1: $(FLOW_RESULTS)/4_1_cts.odb flow/global_route.tcl
 $(FLOW_STAMPS)/detail_route.sha1: $(FLOW_RESULTS)/5_1_global_route.odb flow/detail_route.tcl
-$(FLOW_STAMPS)/final.sha1: $(FLOW_RESULTS)/5_4_eco.odb flow/final.tcl
+$(FLOW_STAMPS)/final.sha1: $(FLOW_RESULTS)/5_5_eco_clock.odb flow/final.tcl
 
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_STAMPS)/cts.sha1
 	$(call FLOW_STAGE,cts)

@@ -80,7 +80,7 @@ shift simulation through every chain, and the four-state simulation on the synth
 | `make -f flow/flow.mk flow-place` | synthesis to detailed placement under build/flow |
 | `make -f flow/flow.mk flow-ir-grid` | the grid-only IR run |
 | `make -f flow/flow.mk flow-ir-placed` | the static drop of a placed or globally routed database (IR_ODB, by default the tree stage's) at a routed build's instance powers (IR_POWERS) |
-| `make -f flow/flow.mk flow-final` | clock tree, routing, the slew ECO and footprint ECO stages, fill, the final database and the GDS |
+| `make -f flow/flow.mk flow-final` | clock tree, routing, the slew ECO, footprint ECO and clock ECO stages, fill, the final database and the GDS |
 | `make -f flow/flow.mk flow-eco-slew` | the detailed route and the slew ECO stage alone (flow/eco_slew.tcl) |
 | `make -f flow/flow.mk flow-targets` | the project's own target report on the final database: utilization, SLVT share, and skew and insertion delay at the port registers, one corner a session |
 | `make test-power-ir` | the own power and static IR check of the final database (tests/power) |
@@ -89,7 +89,7 @@ shift simulation through every chain, and the four-state simulation on the synth
 | `make signoff` | the whole build to GDS and its checks (scan shift, four-state and gate bench on the final netlist, target report, power and IR, views and their test, `signoff run signoff/isernia_ecc.toml`); it exits with success only when every one passes |
 
 Each stage runs on a pinned number of threads (flow/flow.mk), those that built release 1.1: 8
-from synthesis through global route, and 12 for detailed routing, the slew ECO and footprint ECO
+from synthesis through global route, and 12 for detailed routing, the slew ECO, footprint ECO and clock ECO
 stages, the final stage and the GDS. Routing results depend on the thread count, so make's
 command line cannot change them.
 
@@ -97,7 +97,7 @@ command line cannot change them.
 tree and global route 45 minutes, detailed routing 1 hour 40 minutes on 12 threads with up to
 46.0 GB of memory (1 hour 2 minutes on the sixth build and 1 hour 13 minutes on the seventh, with nothing beside them), the slew ECO
 stage 4 minutes when no pin is over the slew limit, or 1 hour 25 minutes with up to 47.8 GB when
-it must route the block again (fifth route), the footprint ECO stage 7 minutes, the final stage and GDS 10 minutes, the own checks
+it must route the block again (fifth route), the footprint ECO stage 7 to 46 minutes (46 on the tenth build), the clock ECO stage about 5 minutes, the final stage and GDS 10 minutes, the own checks
 and views about 30 minutes, and the whole `signoff run` about 40 minutes. Each stage's peak
 memory and time are added to build/flow/stage_memory.log. On a fresh machine with nothing beside it, the seventh build took 2 hours 6 minutes from synthesis to the GDS and 3 hours 55 minutes to the end of `make signoff` (runs/build_seventh.rst). These times are a best
 case, on a machine with nothing else running. The router takes nearly all of the machine's 48 GB,
@@ -192,7 +192,7 @@ are outside the build, also need z3 and GNU patch.
   The footprint ECO stage's swaps brought it back each time (29 on the fifth route, 52 on the
   sixth build). The cause of the loss was not traced.
 - flow/scan_stitch.tcl and flow/scan_reorder.tcl each hold a copy of the net-driver walk, and
-  the corner loading is repeated in the tree, global route, ECO, slew ECO and final stages.
+  the corner loading is repeated in the tree, global route, ECO, slew ECO, clock ECO and final stages.
   Sharing them would change every stage's inputs and rebuild the block, so it was left for the
   next build. ECO 1's repair and final stages repeat the corner loading again, and the repair
   stage holds a copy of the footprint ECO's search for failing path cells.
