@@ -8,10 +8,14 @@ from the block and what the block needs from the chip. The ports and their rules
 *Isernia-ECC specification*. The figures come from release 1.2, the final database of the
 seventh build on RTL 86455a5 (runs/build_seventh.rst), a clean checkout's ``make signoff`` at
 c3c8671, whose release run (``signoff run --release`` at d4d29fa) ends SIGNOFF PASS. The views
-committed in ``views/`` are those of release 1.4's ninth build (runs/build_ninth.rst), which
-keeps release 1.2's outline, pins and bumps but is not signed off, because 13 register clock pins
-exceed the 60 ps slew limit at TT. Use them to start integration, and take the timing figures
-below as release 1.2's until release 1.4 is signed off. The README names the release's commit.
+committed in ``views/`` are those of release 1.4, the tenth build on RTL d637eef
+(runs/build_tenth.rst), which keeps release 1.2's outline, pins and bumps and is signed off: its
+release run (``signoff run --release`` at c9d9d5c) ends SIGNOFF PASS with 30 checks passed. Its
+sign-off figures: setup +4.96 ps at SS, hold +5.13 ps at FF (both modes), clock slew 54.7 ps at
+TT, port registers within 30.6 ps of core_clk's mean, core_clk's mean insertion delay 414.6 ps at
+SS, 321.9 ps at TT and 274.4 ps at FF, power 70.1 mW at TT on the workload, IR drop 1.15%. The
+detailed tables below still give release 1.2's figures, except where they name release 1.4.
+The README names the release's commit.
 
 Views
 -----
@@ -375,8 +379,9 @@ the L is covered on every layer.
 Known limits
 ------------
 
-* The block is signed off: release 1.2's release run at d4d29fa ends SIGNOFF PASS with 30
-  checks passed and nothing pending. Hold at FF is met by +10.65 ps.
+* The block is signed off: release 1.4's release run at c9d9d5c ends SIGNOFF PASS with 30
+  checks passed; the items left on signoff/pending belong to ECO 1's configuration. Hold at FF
+  is met by +5.13 ps (release 1.2: +10.65 ps at d4d29fa).
 * The Liberty arcs are nominal. They carry neither the 5% OCV derate nor the clock
   uncertainty, which the chip's own constraints apply. Their input constraints are scalars at
   an ideal transition at the pin, so the delay of the chip's driver and wire is timed by the

@@ -73,6 +73,11 @@ ninth build           clock tree              -2.8      n/m       -5.0   n/a    
 ninth build           global route            +10.2     0         +19.2  0         n/a     22,256 um2  build_ninth
 ninth build           footprint ECO           +1.7      0         +8.1   0         0       22,256 um2  build_ninth
 ninth build           signoff run (a7e1e0a)   +1.7      0         +8.1   0         0       n/m         build_ninth
+tenth build           detailed placement      -0.5      n/m       n/a    n/a       n/a     20,735 um2  build_tenth
+tenth build           clock tree              -2.1      n/m       -5.0   n/a       n/a     21,978 um2  build_tenth
+tenth build           global route            +10.1     0         +16.7  0         n/a     22,262 um2  build_tenth
+tenth build           footprint ECO           +5.0      0         +5.1   0         0       22,262 um2  build_tenth
+tenth build           clock ECO, final        +5.0      0         +5.1   0         0       22,262 um2  build_tenth
 ====================  ======================  ========  ========  =====  ========  ======  ==========  ================
 
 The second route's final figures are sign-off's, on the extracted layout. Its DRC figure is the

@@ -7,32 +7,31 @@ and scrubs memory in the background through a 64-line scrub queue. The block is 
 at a 1.125 GHz core clock, with eight fakeram7 SRAM macros, full scan in 16 chains, and an L-shaped
 outline whose top-right quarter holds the channel's command scheduler.
 
-![routed layout](runs/route_ninth.png)
+![routed layout](runs/route_tenth.png)
 
-Release 1.2 (commit d4d29fa, tag v1.2) is signed off: `signoff run signoff/isernia_ecc.toml --release`
-on its database ended SIGNOFF PASS, with 30 checks passing and nothing on the pending list. Its
-database is the seventh build (runs/build_seventh.rst) of RTL 86455a5. The table below gives its
-figures, and its views are the ones in views/.
+Release 1.4 is signed off: `signoff run signoff/isernia_ecc.toml --release` at commit c9d9d5c
+(tag v1.4 on the commit that records it) ended SIGNOFF PASS, with 30 checks passing; the only rows left on
+signoff/pending belong to ECO 1's own configuration. Its database is the tenth build
+(runs/build_tenth.rst) of RTL d637eef with the flow of c9d9d5c, and its views are the ones in
+views/. The RTL holds release 1.3's PATROL_LOG rule, which keeps the first uncorrectable patrol
+line (ID 0x1EC0_0101), and mends four defects found at the ports: learning now waits for both
+init sweeps, the scrub queue requests and drains its slots round robin, a finished result waits
+at most 256 cycles for R4, and a pending tag at most 16 cycles with a credit
+(runs/port_defects.rst, design review R5 to R9). R4 takes a finished result by OR, as in release
+1.3, and synthesis may use XOR2xp5 and XNOR2xp5, so the cells take 46.6% of the frozen outline's
+free core (design review R10). The ninth build of the same RTL failed sign-off's clock slew at TT
+on 13 register clock pins (runs/build_ninth.rst). The tree stage now moves registers off branch
+nets and centres lone leaf buffers on their registers, and a clock ECO stage gives a late port
+register's balance buffer a faster voltage; the tenth build reads 54.7 ps of clock slew at TT and
+its port registers lie within 30.6 ps of the mean (44.5 allowed).
 
-Release 1.4 is not signed off. Its RTL (commit d637eef) holds release 1.3's PATROL_LOG rule,
-which keeps the first uncorrectable patrol line (ID 0x1EC0_0101), and mends four defects found at
-the ports: learning now waits for both init sweeps, the scrub queue requests and drains its slots
-round robin, a finished result waits at most 256 cycles for R4, and a pending tag at most 16
-cycles with a credit (runs/port_defects.rst, design review R5 to R9). The bench, coverage and
-mutants pass on it. The mends first took the cells to 49.2% of the frozen outline's free core
-(runs/build_eighth.rst). R4 again takes a finished result by OR, as in release 1.3, and synthesis
-may use XOR2xp5 and XNOR2xp5, so the cells take 46.6% and the outline stays frozen (design review
-R10). Its layout, the ninth build (runs/build_ninth.rst), routes with 0 violations, and sign-off's
-slack check passes (setup +1.7 ps, hold at FF +8.1 ps) after the footprint ECO slowed one hold
-buffer. The whole `signoff run` (with --record) ends SIGNOFF OPEN: 28 checks pass, goals among them at the frozen 56,734 um2, and the clocks check fails: 13 register clock pins exceed 60 ps of slew at TT
-(108.9 ps at most), where the tree builder hung two registers on branch nets and left one small
-tree's only leaf buffer 40 um from its registers. The item is on signoff/pending, and its fix
-belongs in the tree stage, which routes the block again. Release 1.3, the ECO of the PATROL_LOG
-rule on release 1.2's database, was never signed off and is superseded by release 1.4's RTL.
+Release 1.2 (commit d4d29fa, tag v1.2), the seventh build of RTL 86455a5 (runs/build_seventh.rst),
+was signed off the same way. Release 1.3, the ECO of the PATROL_LOG rule on release 1.2's
+database, was never signed off and is superseded by release 1.4's RTL.
 
 ## Targets
 
-The figures are release 1.2's. A run named "make signoff at 86bda34" built release 1.2's database again beside ECO 1, whose figures are given where they differed. Release 1.4's builds are in runs/build_eighth.rst and runs/build_ninth.rst.
+Rows that name the release run at c9d9d5c give release 1.4's figures (tenth build, runs/build_tenth.rst). The other rows are still release 1.2's: a run named "make signoff at 86bda34" built release 1.2's database again beside ECO 1, whose figures are given where they differed. On release 1.4 the bench, gatesim, rtl, equiv and size checks passed in the same release run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -41,20 +40,20 @@ The figures are release 1.2's. A run named "make signoff at 86bda34" built relea
 | iterative path rate | at most 12 cycles a line (8 + ceil(40 / CHIEN_POSITIONS) at 10 positions) | 12 | signoff bench (+test=failed_device), both configurations' runs, make signoff at 86bda34 |
 | retries of a random one-in-sixteen stream | under 1% of its extra-error lines | 0.6% | signoff bench (+test=random16), both configurations' runs, make signoff at 86bda34 |
 | solver iteration | one cycle | asserted in the solver, checked by tests/solver | 86455a5 |
-| setup at SS with OCV, routed and extracted, both modes | no negative slack | release 1.2 +2.7 ps at SS in func (shift +274 ps); ECO +2.6 ps | signoff slack, release run at d4d29fa and make signoff at 86bda34 (both configurations) |
-| hold at SS, TT and FF, routed and extracted, both modes | no negative slack | release 1.2: SS +36.4 ps, TT +26.2 ps, FF +10.65 ps in both modes, no register swapped to SLVT; ECO FF +10.53 ps | signoff slack, release run at d4d29fa and make signoff at 86bda34 |
-| registers on port paths | within 5% of the period (44 ps) of the mean arrival; the tree aims at 30 ps | core_clk 22.8 ps at SS, 21.2 ps at TT, 22.2 ps at FF from the mean; reg_clk within 4.5 ps | signoff clocks, release run at d4d29fa; own flow-targets |
-| clock slew at the registers | at most 60 ps at TT | 54.2 ps at TT on the slowest of 17,313 clock pins | signoff clocks, release run at d4d29fa |
-| clock insertion delay | reported | core_clk 446.4 ps at SS, 292.4 ps at FF; reg_clk 138.4 and 84.8 ps (release 1.1: 411.2 and 271.9) | own flow-targets, seventh build |
+| setup at SS with OCV, routed and extracted, both modes | no negative slack | release 1.4: +4.96 ps at SS in func (shift +333.1 ps) | signoff slack, release run at c9d9d5c |
+| hold at SS, TT and FF, routed and extracted, both modes | no negative slack | release 1.4: SS +34.4 ps, TT +20.7 ps, FF +5.13 ps in both modes | signoff slack, release run at c9d9d5c |
+| registers on port paths | within 5% of the period (44 ps) of the mean arrival; the tree aims at 30 ps | release 1.4: within 30.6 ps of the mean (sign-off's port_skew_ns); own report: core_clk +27.3 ps at SS, +30.6 ps at FF (a miss of the 30 ps aim), reg_clk within 5.7 ps | signoff clocks, release run at c9d9d5c; own flow-targets, tenth build |
+| clock slew at the registers | at most 60 ps at TT | release 1.4: 54.7 ps at TT on the slowest clock pin (ninth build: 108.9 ps, failed) | signoff clocks, release run at c9d9d5c |
+| clock insertion delay | reported | release 1.4: core_clk 414.6 ps at SS, 321.9 ps at TT, 274.4 ps at FF; reg_clk 140.7, 104.7 and 86.2 ps | signoff clocks, release run at c9d9d5c |
 | transition | at most 320 ps | no pin over at SS, TT or FF (worst 282.1 ps at SS, 238.5 ps at TT, 244.4 ps at FF); the slew ECO stage found no net | signoff electrical, release run at d4d29fa |
 | hold buffers | as few as the tree allows | 10,174 (741.8 um2) in release 1.2's final database; the ECO adds none | instances named hold* in 6_final.v, make signoff at 86bda34 |
-| SLVT share | at most 28% of cells | 27.0% of 121,352 cells; ECO 27.0% (32,807 of 121,356) | own flow-targets, make signoff at 86bda34 |
-| utilization | 48% of the free area at the start | 52.1% of the free area after the tree, repair and routing | own flow-targets, seventh build |
-| outline | `die_area_um2` at most 56,734 (the frozen 276.48 x 205.20 um box) | 56,734 | signoff goals, both configurations, make signoff at 86bda34 |
-| routing | no violation, signals on M2 to M7, M8 and M9 power only | 0 violations after 7 iterations, 1,040,134 um of wire; signoff routing passes | signoff routing, release run at d4d29fa; runs/build_seventh.rst |
-| DRC and LVS | no class of error beyond a stock block's | drc and lvs pass | signoff drc, lvs, release run at d4d29fa |
-| static IR drop per rail at 1.25 times the peak workload's power | at most 3% | sign-off: VDD 0.80%, VSS 1.17% at its workload's power (73.1 mW), against its 2.4% there; own check (tests/power): VDD 9.13 mV 1.30%, VSS 11.60 mV 1.66% at 1.25 x 87.7 mW, the same on the ECO | signoff ir, release run at d4d29fa; own make test-power-ir, make signoff at 86bda34 |
-| power at the peak workload | reported | sign-off: 73.1 mW at TT on both; own check at TT: 87.7 mW with the SRAMs at 3 mW each, on both | signoff power, make signoff at 86bda34; own make test-power-ir, make signoff at 86bda34 |
+| SLVT share | at most 28% of cells | release 1.4: 27.1% (33,412 of 123,195) | own flow-targets, tenth build |
+| utilization | 48% of the free area at the start | release 1.4: 46.6% of the frozen box's free core at the floorplan, 50.9% after the tree, repair and routing | own floorplan stage and flow-targets, tenth build |
+| outline | `die_area_um2` at most 56,734 (the frozen 276.48 x 205.20 um box) | 56,734 | signoff goals, release run at c9d9d5c |
+| routing | no violation, signals on M2 to M7, M8 and M9 power only | release 1.4: 0 violations after 7 iterations, 1,015,865 um of wire; signoff routing passes | signoff routing, release run at c9d9d5c; runs/build_tenth.rst |
+| DRC and LVS | no class of error beyond a stock block's | drc and lvs pass | signoff drc, lvs, release run at c9d9d5c |
+| static IR drop per rail at 1.25 times the peak workload's power | at most 3% | release 1.4: sign-off 1.15% (8.04 mV); own check (tests/power): VDD 8.98 mV 1.28%, VSS 11.50 mV 1.64% at 1.25 x 83.47 mW | signoff ir, release run at c9d9d5c; own make test-power-ir, tenth build |
+| power at the peak workload | reported | release 1.4: sign-off 70.1 mW at TT (SRAMs 25.3 mW, clock 14.0 mW); own check at TT: 83.47 mW with the SRAMs at 3 mW each | signoff power, release run at c9d9d5c; own make test-power-ir, tenth build |
 | cells | the corrected planned size, 98,888 logic cells from the first synthesis at 10 Chien positions (the specification's limit is 98,000) | 98,980 cells in sign-off's count (buffers and ties aside, size passes against its 147,000); 121,352 standard cells placed; 110,419 after synthesis | signoff size, release 1.2's configuration, make signoff at 86bda34 |
 | RTL against the netlist | every register, output and SRAM input equal | passes on both configurations (16,875 of 17,309 registers' next states and 1,148 of 1,148 outputs proved, the rest on random cycles); equiv of the ECO's final netlist against the patched RTL's netlist passes | signoff rtl and equiv, make signoff at 86bda34; runs/rtl_correspondence.rst |
 | gate simulation of the final netlist | every bench run passes | 22 of 22 on release 1.2, 24 of 24 on the ECO (synthesized and final netlists); own gate bench 33 of 33 on release 1.2 and 36 of 36 on the ECO | signoff gatesim and tests/gatesim, make signoff at 86bda34 |
@@ -149,15 +148,25 @@ are outside the build, also need z3 and GNU patch.
   117 um away. With registers moved to their nearest leaf at the tree stage, release 1.2 reads
   54.2 ps on the slowest clock pin against 60. The flow's own reports time the clock pins at SS
   and FF only.
-- Clock slew at TT fails on release 1.4's ninth build on 13 register clock pins (108.9 ps at
-  most, against 60). The tree builder hung `slow_return_data[275]` and `r3_half[64]` on nets that
-  also drive leaf buffers, and the tree of `learning/buffer_clock` has one leaf buffer about
-  40 um from its eleven registers. The tree stage moves only registers more than 50 um from a leaf.
-  A routed ECO that moved the two registers stopped with DRT-1231 on an untouched scan-enable pin
-  and was taken out (runs/build_ninth.rst, signoff/pending).
-- tests/views fails on release 1.4's ninth build on 1 of 82 arcs: the rise delay of
-  `sw_data[264]` at SS is 630.2 ps in the view against 626.8 ps on the routed block, 3.39 ps
-  apart against the test's 3.0 ps bound (a 1.21 fF pin). The other 81 arcs pass, at FF too.
+- Clock slew at TT failed on release 1.4's ninth build on 13 register clock pins (108.9 ps at
+  most, against 60): the tree builder hung two registers on branch nets, and the tree of
+  `learning/buffer_clock` had one leaf buffer about 40 um from its eleven registers. The tree
+  stage now moves registers off branch nets and puts a leaf buffer more than 20 um from its clock
+  pins' centre at that centre. On the tenth build sign-off's clocks check read 54.7 ps at most at
+  TT (`--only clocks` at 5732e55). Clock gates on branch nets are left where the tree builder put
+  them; the farthest lies 60.6 um from its driver (runs/build_tenth.rst).
+- The tree stage balances leaves on the placement's wire estimate. On the tenth build one leaf
+  that it had delayed arrived 50.6 ps after the mean at SS once routed, on a scan chain's first
+  register, and sign-off's port skew failed on it (44.5 ps allowed). The clock ECO stage mends
+  such a leaf by faster voltages of the balance buffers, judged at SS only: it took that register
+  to +27.3 ps at SS, and the own target report then reads +30.6 ps at FF against its 30 ps aim,
+  inside sign-off's bound.
+- The footprint ECO stage took 46 minutes on the tenth build, against 12 on the ninth; the cause
+  was not traced.
+- tests/views fails on release 1.4's builds on the delay of `sw_data[264]` at SS: on the ninth
+  build 1 of 82 arcs (rise, 3.39 ps against the test's 3.0 ps bound), on the tenth 2 of 82 (fall
+  616.8 ps in the view against 613.6 ps on the routed block, +3.22 ps; rise 630.7 against 626.8,
+  +3.84 ps; a 1.38 fF pin). The other arcs pass, and all 82 at FF.
 - The footprint ECO may give a failing hold path's BUFx2 the hold cell HB2xp67 of the same size,
   only where the buffer's routed output lands on the output bar that both cells share. The check
   reads the M1 vias of the output net only, and sign-off's routing and drc checks judge the result.
@@ -255,7 +264,7 @@ are outside the build, also need z3 and GNU patch.
 
 | release | commit | database | verdict of `signoff run --release` |
 |---|---|---|---|
-| 1.4 | not released | ninth build of RTL d637eef (runs/build_ninth.rst): release 1.3's PATROL_LOG rule and the mends of the port defects, on the frozen outline | whole run at a7e1e0a (not --release, with --record): SIGNOFF OPEN, 28 passed, open: clocks (13 clock pins over 60 ps at TT); goals pass at 56,734 um2 |
+| 1.4 | c9d9d5c | tenth build of RTL d637eef (runs/build_tenth.rst): release 1.3's PATROL_LOG rule and the mends of the port defects, on the frozen outline | SIGNOFF PASS, 30 passed, about 44 minutes; the ninth build failed clocks (--record run at a7e1e0a) |
 | 1.3 | not released | ECO 1 on release 1.2 (runs/eco_patrol_log.rst): PATROL_LOG keeps the first uncorrectable patrol line, ID 0x1EC0_0101 | SIGNOFF FAIL at 86bda34 (routing, drc, record), not signed off; superseded |
 | 1.2 | d4d29fa | seventh build (runs/build_seventh.rst), a clean checkout's `make signoff` | SIGNOFF PASS, 30 passed, 37 min 50 s |
 | 1.1 | b54c4dd | fifth route (runs/route_fifth.rst) | SIGNOFF PASS, 30 passed, 37 min 21 s |
