@@ -39,7 +39,7 @@ records by their topic.
      - The macros have no write mask. Marking region 1 rewrites the word and erases the mark
        of region 0. At most one region in four keeps its mark.
      - Every partial update is a read-merge-write that holds the port. A mark is written
-       only if the freshly read byte is empty.
+       only if bit 7 of the freshly read byte is 0.
      - learning (two regions of one word marked in turn, all four read back)
    * - O3
      - serious
