@@ -43,7 +43,7 @@ test-scan-placed: $(FLOW_PLACED)
 
 # Four-state reset test on the synthesized netlist
 test-four-state-netlist: $(FLOW_RESULTS)/1_synth.odb
-	$(PYTHON) tests/four_state/run_four_state_test.py --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+	$(PYTHON) tests/four_state/run_four_state_test.py --netlist $(FLOW_RESULTS)/1_2_yosys.v --scan-out tied \
 	  --build $(CURDIR)/build/dft/four_state_synth
 
 
@@ -54,7 +54,7 @@ signoff: signoff-release
 signoff-release: flow-final test-four-state-netlist
 	status=0; \
 	$(PYTHON) tests/scan/run_scan_test.py $(FLOW_RESULTS)/6_final.odb || status=1; \
-	$(PYTHON) tests/four_state/run_four_state_test.py --netlist $(FLOW_RESULTS)/6_final.v \
+	$(PYTHON) tests/four_state/run_four_state_test.py --netlist $(FLOW_RESULTS)/6_final.v --scan-out stitched \
 	  --build $(CURDIR)/build/dft/four_state_final || status=1; \
 	$(PYTHON) tests/gatesim/run_gate_bench.py $(FLOW_RESULTS)/6_final.v || status=1; \
 	$(MAKE) flow-targets || status=1; \

@@ -361,9 +361,12 @@ Scan ports
 ----------
 
 ``scan_en`` (in) is 0 in functional mode. Chain i runs from ``scan_in[i]`` (in) to
-``scan_out[i]`` (out), with chains 0 to 14 on core_clk and chain 15 on reg_clk. In the RTL
-``scan_out`` is tied to 0, and the testbench drives ``scan_en`` and ``scan_in`` to 0 and does
-not check ``scan_out``.
+``scan_out[i]`` (out), with chains 0 to 14 on core_clk and chain 15 on reg_clk. In the RTL,
+and in the netlist until scan insertion, ``scan_out`` is tied to 0. The top-level testbench drives
+``scan_en`` and ``scan_in`` to 0 and does not check ``scan_out``, because gate simulation runs it
+on the stitched netlist too, where ``scan_out`` carries the chains. The four-state test checks
+``scan_out``: 0 in every checked cycle on the RTL and the synthesized netlist, and known on a
+stitched one.
 
 Registers
 ---------

@@ -114,6 +114,11 @@ module four_state_bench;
   int sw_unknown = 0;
   int rdata_unknown = 0;
 
+  // Until scan insertion the scan outputs are tied low, in the RTL and in the synthesized netlist.
+  // The run script sets +scan_out_tied for those designs, and then every checked bit must be 0.
+  bit scan_out_tied = 1'b0;
+  initial scan_out_tied = $test$plusargs("scan_out_tied");
+
   always @(posedge core_clk) core_edge++;
   always @(posedge reg_clk) reg_edge++;
 
@@ -136,6 +141,9 @@ module four_state_bench;
       if ($isunknown(sw_valid)) flag($sformatf("sw_valid is %b", sw_valid), core_edge + 1, "core_clk");
       else if (sw_valid) flag("sw_valid is 1 in idle", core_edge + 1, "core_clk");
       if ($isunknown(scan_out[14:0])) flag($sformatf("scan_out[14:0] is %b", scan_out[14:0]), core_edge + 1, "core_clk");
+      else if (scan_out_tied && scan_out[14:0] != '0) begin
+        flag($sformatf("scan_out[14:0] is %b, not tied low", scan_out[14:0]), core_edge + 1, "core_clk");
+      end
       if (cl_valid === 1'b1 && $isunknown({cl_tag, cl_status, cl_data})) begin
         flag("cl_* payload unknown with cl_valid", core_edge + 1, "core_clk");
       end
@@ -156,6 +164,7 @@ module four_state_bench;
     if (reg_edge + 1 >= REG_CHECK_FROM_EDGE) begin
       reg_checks++;
       if ($isunknown(scan_out[15])) flag("scan_out[15] is unknown", reg_edge + 1, "reg_clk");
+      else if (scan_out_tied && scan_out[15]) flag("scan_out[15] is 1, not tied low", reg_edge + 1, "reg_clk");
       if ($isunknown(rg_ack)) flag($sformatf("rg_ack is %b", rg_ack), reg_edge + 1, "reg_clk");
       else if (rg_ack && !reading) flag("rg_ack is 1 without a request", reg_edge + 1, "reg_clk");
       else if (rg_ack && $isunknown(rg_rdata)) flag($sformatf("rg_rdata is %h", rg_rdata), reg_edge + 1, "reg_clk");
@@ -164,6 +173,7 @@ module four_state_bench;
   end
 
   initial begin
+    $display("four_state_bench: scan_out checked %s", scan_out_tied ? "known and tied low" : "known");
     $display("four_state_bench: resets low for %0d reg_clk cycles", RESET_REG_CYCLES);
     repeat (RESET_REG_CYCLES) @(posedge reg_clk);
 
@@ -199,6 +209,9 @@ module four_state_bench;
     @(negedge reg_clk) reading = 1'b0;
     if (read_done) $display("four_state_bench: STATUS read done");
     repeat (TAIL_CORE_CYCLES) @(negedge core_clk);
+    // Let the checks of this last falling edge finish before the summary: a check that calls flag
+    // can otherwise be overtaken within the time step and its error left out of the count.
+    #0.1;
 
     $display("four_state_bench: %0d core_clk edges checked from edge %0d and %0d reg_clk edges from edge %0d, %0d errors",
              core_checks, CORE_CHECK_FROM_EDGE, reg_checks, REG_CHECK_FROM_EDGE, errors);

@@ -61,7 +61,17 @@ def main():
     parser.add_argument("--netlist", type=Path, help="simulate this gate-level netlist instead of the RTL")
     parser.add_argument("--bench", type=Path, default=HERE / "four_state_bench.sv")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "dft" / "four_state")
+    parser.add_argument("--scan-out", choices=("tied", "stitched"),
+                        help="'tied' before scan insertion (the RTL, which allows nothing else, and the "
+                             "synthesized netlist): scan_out must be 0; 'stitched' after it: scan_out "
+                             "must be known. A netlist needs one of them.")
     arguments = parser.parse_args()
+    if arguments.netlist is None:
+        if arguments.scan_out == "stitched":
+            parser.error("the RTL's scan outputs are tied low, so --scan-out stitched needs --netlist")
+        arguments.scan_out = "tied"
+    elif arguments.scan_out is None:
+        parser.error("--netlist needs --scan-out tied or --scan-out stitched")
 
     build = arguments.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
@@ -101,7 +111,9 @@ def main():
         fail("iverilog failed")
 
     # Simulate
-    simulated = run(["vvp", "-n", image], SIMULATION_TIMEOUT, stdout=subprocess.PIPE,
+    log(f"scan_out {arguments.scan_out}")
+    plusargs = ["+scan_out_tied"] if arguments.scan_out == "tied" else []
+    simulated = run(["vvp", "-n", image, *plusargs], SIMULATION_TIMEOUT, stdout=subprocess.PIPE,
                     stderr=subprocess.STDOUT, text=True)
     print(simulated.stdout, end="", flush=True)
     passed = re.search(r"(?m)^four_state_bench: PASS$", simulated.stdout)
