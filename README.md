@@ -57,7 +57,7 @@ Rows that name the release run at c9d9d5c give release 1.4's figures (tenth buil
 | cells | the corrected planned size, 98,888 logic cells from the first synthesis at 10 Chien positions (the specification's limit is 98,000) | 98,980 cells in sign-off's count (buffers and ties aside, size passes against its 147,000); 121,352 standard cells placed; 110,419 after synthesis | signoff size, release 1.2's configuration, make signoff at 86bda34 |
 | RTL against the netlist | every register, output and SRAM input equal | passes on both configurations (16,875 of 17,309 registers' next states and 1,148 of 1,148 outputs proved, the rest on random cycles); equiv of the ECO's final netlist against the patched RTL's netlist passes | signoff rtl and equiv, make signoff at 86bda34; runs/rtl_correspondence.rst |
 | gate simulation of the final netlist | every bench run passes | 22 of 22 on release 1.2, 24 of 24 on the ECO (synthesized and final netlists); own gate bench 33 of 33 on release 1.2 and 36 of 36 on the ECO | signoff gatesim and tests/gatesim, make signoff at 86bda34 |
-| four-state simulation | no control output unknown after reset | passes on the RTL and on both configurations' 6_final.v; the RTL's scan_out tied low, checked since the four-state test's tie check: passes on the RTL and on the synthesized netlist | tests/four_state, make signoff at 86bda34; tie check: make test-four-state and make test-four-state-netlist at this check's commit |
+| four-state simulation | no control output unknown after reset | passes on the RTL and on both configurations' 6_final.v; the RTL's scan_out tied low, checked since the four-state test's tie check: passes on the RTL and on the synthesized netlist | tests/four_state, make signoff at 86bda34; tie check: make test-four-state and make test-four-state-netlist at b2ee032 |
 | scan shift | every chain shifts | all 16 chains pass on both configurations' 6_final.odb | tests/scan, make signoff at 86bda34 |
 | CI time | the specification aims at 20 minutes; a landing allows 180 | 14 min 24 s at 63a5e9e, `make ci` passing on a quiet machine, with the checks that need no flow running beside synthesis to placement (18 min 24 s at 558486c, run one after the other) | .ci/run on a clean checkout |
 
