@@ -59,7 +59,7 @@ Rows that name the release run at c9d9d5c give release 1.4's figures (tenth buil
 | gate simulation of the final netlist | every bench run passes | 22 of 22 on release 1.2, 24 of 24 on the ECO (synthesized and final netlists); own gate bench 33 of 33 on release 1.2 and 36 of 36 on the ECO | signoff gatesim and tests/gatesim, make signoff at 86bda34 |
 | four-state simulation | no control output unknown after reset | passes on the RTL and on both configurations' 6_final.v; the RTL's scan_out tied low, checked since the four-state test's tie check: passes on the RTL and on the synthesized netlist | tests/four_state, make signoff at 86bda34; tie check: make test-four-state and make test-four-state-netlist at b2ee032 |
 | scan shift | every chain shifts | all 16 chains pass on both configurations' 6_final.odb | tests/scan, make signoff at 86bda34 |
-| CI time | the specification aims at 20 minutes; a landing allows 180 | 14 min 24 s at 63a5e9e, `make ci` passing on a quiet machine, with the checks that need no flow running beside synthesis to placement (18 min 24 s at 558486c, run one after the other) | .ci/run on a clean checkout |
+| CI time | the specification aims at 20 minutes; a landing allows 180 | 21 min 14 s at 766ec35, `.ci/run` passing with an empty HOME on a quiet machine, over the 20-minute aim; 14 min 24 s at 63a5e9e on an earlier machine, with the checks that need no flow running beside synthesis to placement (18 min 24 s at 558486c, run one after the other) | .ci/run on a clean checkout |
 
 ## Using the repository
 
